@@ -1,0 +1,161 @@
+Basilisk-PRS microarchitecture
+==============================
+
+The block is one level, ``basilisk_prs``, with the units below. This note fixes the boundaries between them: the signals, their timing and who owns each decision. Behaviour at the ports is in the Basilisk-PRS interface note, and sizes, floorplan and budgets in the Basilisk-PRS specification.
+
+Units
+-----
+
+============== ===================================================================================
+module         function
+============== ===================================================================================
+prs_bank_arb   blend port, conflicts, color write registers, mask-line buffer, buffer hand-over
+prs_tile_buf   ten SRAM wrappers, per-macro input select, blend read select, spill read register
+prs_comp       class decision and record encoding for one quad
+prs_pack       record FIFO, word rotator into 256-bit beats, header, flow control of the spill walk
+prs_unpack     header capture, word rotator from beats back into records, record FIFO
+prs_decomp     record expansion to a quad, refill writes into the tile buffer
+prs_seq        command queue, ownership, spill walk, refill reads, clear, in-flight table, responses
+prs_axi_mgr    AXI4 bursts, write beat FIFO, read beat buffer, port registers
+prs_apb_regs   APB registers, configuration and status handshakes to and from the core side
+prs_clock_gate ICG wrapper; enable is ORed with the domain's reset
+prs_sync       two-flop synchronizer
+prs_reset_sync reset input synchronizer, gives an active-high synchronous reset
+prs_sram_*     SRAM wrappers around ``fakeram_256x128`` and ``fakeram7_256x32``
+============== ===================================================================================
+
+Every module has ``clk`` and an active-high synchronous ``reset`` from ``prs_reset_sync`` (``pclk`` and ``preset`` on the APB side). Modules with clock gates also take ``scan_en``. Buses of several lanes, positions or words are packed, element ``k`` in the ``k``-th slice. ``LANES`` (2 to 4, default 4) is a parameter of the top, ``prs_seq``, ``prs_comp`` and ``prs_decomp``. With fewer than four lanes a quad takes ``ceil(4/LANES)`` cycles in the compressor and in the decompressor.
+
+Wrappers
+--------
+
+======================= ==================================================================
+module                  ports
+======================= ==================================================================
+prs_sram_256x128        clk, ce, we, addr[7:0], wdata[127:0], rdata[127:0]
+prs_sram_256x32         clk, ce, we, addr[7:0], wdata[31:0], rdata[31:0]
+prs_clock_gate          clk, enable, scan_en, reset, gclk
+prs_sync #(WIDTH)       clk, d[WIDTH-1:0], q[WIDTH-1:0]
+prs_reset_sync          clk, reset_n_in, reset
+======================= ==================================================================
+
+``rdata`` is valid in the cycle after a cycle with ``ce`` high and undefined otherwise. A write replaces the word. The kit's simulation model ORs written data into the old word, so no test or wrapper may depend on a write's old content. ``prs_clock_gate`` instantiates ``ICGx2_ASAP7_75t_L`` with ``SE`` on ``scan_en`` and ``ENA`` on ``enable | reset``. ``prs_reset_sync`` is two flops from ``reset_n_in``.
+
+Tile buffer
+-----------
+
+``prs_tile_buf`` holds buffer ``b`` as color macros ``u_color_b_p`` (``p`` 0 to 3) and mask macro ``u_mask_b``. Each macro's inputs come from the one interface that addresses its buffer in that cycle. Ownership makes the interfaces exclusive, and the priority is spill read, refill write, clear write, blend.
+
+====================================== ===== ===================================================================
+signal                                 dir   meaning
+====================================== ===== ===================================================================
+bl_ce[3:0], bl_we[3:0], bl_buf[3:0]     in    blend access of position ``p``: enable, write, buffer
+bl_addr[31:0], bl_wdata[511:0]          in    quad address and write color of position ``p``
+bl_mce, bl_mwe, bl_mbuf, bl_maddr[7:0]  in    blend access of the mask macro
+bl_mwdata[31:0]                         in    mask write word
+bl_rdata[511:0], bl_mrdata[31:0]        out   read data of position ``p`` and the mask, from the buffer accessed in the previous cycle, not registered
+sp_rd_valid, sp_rd_buf, sp_rd_addr[7:0] in    spill read of one quad from all five macros of a buffer
+sp_rd_last                              in    last quad of the walk
+sp_q_valid, sp_q_last                   out   the quad read two cycles earlier, registered in the macro channel
+sp_q_color[511:0], sp_q_mask[31:0]      out   its four pixel colors (position ``p`` in slice ``p``) and mask word
+rf_wr_valid, rf_wr_buf, rf_wr_addr[7:0] in    refill write of one quad into all five macros
+rf_wr_color[511:0], rf_wr_mask[31:0]    in    its colors and mask word
+cl_wr_valid, cl_wr_buf, cl_wr_addr[7:0] in    clear write of one quad (all zero)
+====================================== ===== ===================================================================
+
+The arbiter drives ``bl_*`` straight from its cycle-1 decision, so the macro captures them at edge 2, and takes ``bl_rdata`` into its output flops at edge 3. A spill read driven from a flop in cycle ``n`` appears on ``sp_q_*`` in cycle ``n+2``.
+
+Bank arbiter
+------------
+
+``prs_bank_arb`` owns the ``bp_*`` ports and the ``bl_*`` side of the tile buffer. It takes from the sequencer:
+
+================= ===== ==================================================================================
+signal            dir   meaning
+================= ===== ==================================================================================
+own_blend[1:0]    in    buffer ``b`` is owned by the blend port
+release_req[1:0]  in    the sequencer wants buffer ``b``; stop accepting requests to it and drain it
+release_done[1:0] out   every accepted request to ``b`` is finished, its write registers are written and its mask lines written back and invalidated; held while ``release_req[b]`` is high
+================= ===== ==================================================================================
+
+``bp_req_ready[b]`` is registered and high only when ``own_blend[b]`` is high, ``release_req[b]`` is low and the arbiter can take a request. ``bp_buf_owned`` is ``own_blend`` registered.
+
+Spill path
+----------
+
+The sequencer walks step ``i`` from 0 to 255 and reads quad ``bitrev8(i)``. It issues a read in a cycle only when ``pk_quad_ready`` is high, and at fewer than four lanes at most one every ``ceil(4/LANES)`` cycles.
+
+====================================== ===== =====================================================================
+signal                                 from  meaning
+====================================== ===== =====================================================================
+sp_issue                               seq   the sequencer's ``sp_rd_valid``, so the packer can count quads in flight
+pk_quad_ready                          pack  registered; when high in cycle ``n``, a quad read issued in ``n`` is taken without loss, whatever the W channel does
+rec_valid, rec_last                    comp  one record, and whether it is the last of the tile
+rec_class[1:0], rec_nwords[4:0]        comp  class code and record length in words (2, 5, 10 or 17)
+rec_words[543:0]                       comp  word 0 the mask word, then the color words; unused words are zero
+wb_valid, wb_ready                     pack  write beat handshake to the AXI manager
+wb_data[255:0], wb_strb[31:0]          pack  beat and byte strobes (low for unused words of the last data beat)
+wb_header, wb_last                     pack  the beat is a header beat; the beat is the last of the tile (header beat 1)
+====================================== ===== =====================================================================
+
+``prs_comp`` takes ``sp_q_*`` through its own input registers and has a fixed latency with no stall. ``prs_pack`` counts the quads between issue and its record FIFO, so it never drops a record, and collects the 256 class codes into the header, which it sends after the last data beat.
+
+AXI manager
+-----------
+
+The write side takes the slot address when a spill starts and forms bursts from the beat stream: data bursts of up to four beats ending at 128-byte boundaries, issued when four beats are held or the data ends, at ``slot + 64 + 32*k``, then the header burst at ``slot``.
+
+================================ ===== =========================================================================
+signal                           from  meaning
+================================ ===== =========================================================================
+wr_start, wr_slot[39:0]          seq   a spill starts, with its slot address
+wr_attr[6:0]                     seq   ``{AWPROT, AWCACHE}`` for the spill
+wr_aw_enable                     seq   the spill may issue write addresses (holds on one tile)
+aw_fire, aw_header, aw_len[7:0]  axi   a write address was sent, whether it was the header, its length less one
+b_fire, b_err                    axi   a B response, and whether it was SLVERR or DECERR
+rd_valid, rd_ready               seq   a read burst request
+rd_addr[39:0], rd_len[7:0]       seq   its byte address and beats less one
+rd_attr[6:0]                     seq   ``{ARPROT, ARCACHE}``
+rb_valid, rb_ready, rb_data      axi   R beats in order to the unpacker
+r_fire, r_err                    axi   an R beat was taken, and whether it carried an error
+================================ ===== =========================================================================
+
+Refill path
+-----------
+
+================================ ===== =========================================================================
+signal                           from  meaning
+================================ ===== =========================================================================
+rf_start, rf_buf                 seq   a refill starts, into buffer ``rf_buf``
+rf_abort                         seq   the refill ended in an error: discard every further beat until ``rf_start``
+hdr_valid, hdr_beats[9:0]        unpack the header has arrived and gives this record length in beats
+urec_valid, urec_ready           unpack one record to the decompressor
+urec_class[1:0], urec_words[543:0] unpack class and words, word 0 the mask word
+urec_last                        unpack last record of the tile
+rf_done                          decomp the last quad has been written
+================================ ===== =========================================================================
+
+The decompressor counts steps from ``rf_start`` and writes record ``i`` to quad ``bitrev8(i)`` through ``rf_wr_*``.
+
+Sequencer
+---------
+
+``prs_seq`` takes the ``tl_*`` ports, the configuration (``cfg_loaded``, ``cfg_enable``, ``cfg_base[39:12]``, ``cfg_attr[14:0]`` in the layout of ``AXI_ATTR``), and drives the clear writes ``cl_wr_*`` itself. It holds the command queue (four entries), the in-flight spill table (four entries), the ownership of both buffers and the response order. It reports to the APB side:
+
+================================ =====================================================================
+signal                           meaning
+================================ =====================================================================
+st_own_blend[1:0]                ``STATUS`` bits 1:0
+st_own_engine[1:0]               ``STATUS`` bits 3:2
+st_pending                       ``STATUS`` bit 4
+ev_err_valid, ev_err_bits[3:0]   an error event, with the ``ERROR`` bits that it sets
+ev_err_tile[15:0], ev_err_op[1:0] its command
+ev_done                          a response was sent
+================================ =====================================================================
+
+Table rules: an entry is written when a ``SPILL`` is accepted and freed by the B that brings its burst count to zero after its header burst was sent. A ``REFILL`` records the valid entries at its acceptance as older, and its read requests wait while any older entry has its tile. A freed entry's older bit is cleared in every refill. A spill's first write address waits while an older entry has its tile or an older refill of its tile has reads outstanding.
+
+APB registers
+-------------
+
+``prs_apb_regs`` owns the ``apb_*`` ports and both handshakes, and has ``pclk``, ``preset``, ``clk`` and ``reset``. Its core-side outputs are ``cfg_loaded``, ``cfg_enable``, ``cfg_base`` and ``cfg_attr``. ``cfg_loaded`` falls with ``reset`` and rises when the first configuration after it has been taken. Its core-side inputs are the ``st_*`` and ``ev_*`` signals above.

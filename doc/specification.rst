@@ -1,0 +1,185 @@
+Basilisk-PRS specification
+==========================
+
+Basilisk-PRS is the partial-render color saver of the GPU's tile backend. When the tiler's parameter buffer overflows in mid-frame, the GPU renders what it has, and each 32x32 tile's unresolved 4x MSAA color and its pending blend state are saved to memory and brought back before the next pass blends into that tile. The GPU has ten of these blocks, one per shader core, and this one is the instance that the others copy.
+
+Two tile buffers ping-pong. The pixel backend blends into one through the blend port, while the other is compressed to memory over AXI and refilled with the next tile. The block is closed on ASAP7 under the approved cell list at 1.066 GHz, with about 50,000 instances and ten SRAM macros.
+
+The ports and registers are specified in the Basilisk-PRS interface note, and the module boundaries in the Basilisk-PRS microarchitecture note. This document holds the sizes, pipelines, clocking, floorplan and budgets, and the choices behind them.
+
+Targets
+-------
+
+========================= ================================================================
+item                      target
+========================= ================================================================
+core clock ``clk``        937.5 ps (1.066 GHz, the LPDDR5X-8533 command clock), SS 0.63 V 100 C with 5% OCV; hold also at FF
+APB clock ``pclk``        10 ns, asynchronous to ``clk``
+scan shift                10 ns on both clocks
+uncertainty               30 ps setup, 8 ps hold
+port delays outside       ``bp_*`` 375 ps, ``tl_*`` 420 ps, ``m_axi_*`` 470 ps, ``apb_*`` 5 ns
+outline                   rectangle, 3:2 wide, 52% starting utilization
+edges                     ``bp_*`` west, ``m_axi_*`` east, ``tl_*``, ``apb_*`` and scan south
+layers                    signals on M1 to M7, a third of M7 reserved for the top's L2 request bus, M8 and M9 power only
+static IR drop            2% per rail, with 6 mW per 256x128 macro and 2 mW per 256x32 macro
+cells                     approved list only, SLVT at most 28% of instances
+throughput (four lanes)   a 2:1 tile spills or refills within 300 cycles, a raw tile within 600
+========================= ================================================================
+
+Tile buffers
+------------
+
+A tile is 256 quads. Quad ``q = 16*(y/2) + x/2`` is the SRAM address, and the position ``p = 2*(y%2) + x%2`` selects the macro. Each buffer has five macros:
+
+============================= ======================= ============== =================================
+macro                         kit cell                size (um)      word
+============================= ======================= ============== =================================
+color, positions 0 to 3       ``fakeram_256x128``     16.72 x 84.0   one pixel, four RGBA8 samples
+mask                          ``fakeram7_256x32``     8.36 x 42.0    covered and pending bits of the quad
+============================= ======================= ============== =================================
+
+The ten macros hold 8 x 128 + 2 x 32 = 1,088 read bits and cover 11,938 um2. They have a typical Liberty view only (clock to output 218 ps, setup and hold 50 ps), which is derated by 10% in timing. Each is instantiated through ``prs_sram_256x128`` or ``prs_sram_256x32``.
+
+A buffer has one owner at a time: the blend port, the spill engine, the refill engine or the clear engine, or none (free). The sequencer moves ownership only between commands, and the arbiter grants a buffer only to its owner.
+
+Units and size
+--------------
+
+============== ================ ==================================================================
+module         planned cells    contents
+============== ================ ==================================================================
+prs_bank_arb   7,000            blend port registers, conflict count, write registers, mask-line buffer
+prs_tile_buf   5,000            macro input select, blend read select, 544-bit spill read register
+prs_comp       10,000           60 channel delta checks, equality trees, class decision, record encoder
+prs_pack       7,000            record FIFO, 32-bit word rotator into beats, 512-bit header
+prs_unpack     7,000            header, length sum, word rotator back into records, record FIFO
+prs_decomp     7,000            record expansion, refill write register
+prs_seq        2,000            command queue, in-flight table, walk and burst counters, responses
+prs_axi_mgr    5,000            burst former, write beat FIFO, read beat buffer, port registers
+prs_apb_regs   2,000            registers, two handshakes
+============== ================ ==================================================================
+
+``LANES`` sets the compressor and decompressor width, from two to four pixels a cycle. The throughput targets hold only at four, so the block is built with ``LANES = 4``. The cell count of the first full synthesis is recorded in the run records, and it corrects this table where it differs.
+
+Blend port pipeline
+-------------------
+
+The backend's scoreboard needs read data four edges after the request when there is no bank conflict.
+
+===== ==================================================================================
+edge  registered
+===== ==================================================================================
+1     the request, in the input flops at the west edge
+2     address, chip enable and write enable at the macro, decided in cycle 1
+3     read data, in the output flops at the west edge
+4     the backend samples ``bp_rsp_*``
+===== ==================================================================================
+
+Cycle 2 holds the macro's clock to output, the buffer select in the macro channel, the position select of each lane, the write-register bypass and the wire to the west edge. Cycle 1 holds the conflict count, the mask-line lookup and the wire from the west edge to the macro pins. The arbiter keeps a one-entry skid register behind the input flops, because ready is registered and one request can arrive after a conflicting one.
+
+A request is held for ``c`` cycles, the accesses of its busiest macro, as the interface note gives. Each color macro has a write register of one entry, so quad-ordered traffic with a read-to-write lag still runs at two pixels a cycle: the writes of one request go into the registers while the reads use the macros, and are written in the next cycle in which their macros are free.
+
+The mask macro would need four accesses a cycle at the full blend rate. The arbiter therefore keeps eight mask lines (buffer, quad, 32-bit mask word, dirty bit), allocated first in first out. Eight lines cover the two quads of a request and the lag between a quad's read and its write in quad-ordered traffic. Dirty lines are written back in idle cycles of the mask macro or on eviction. Before a buffer leaves the blend port, its accepted requests are finished, its color write registers are written and its mask lines are written back and invalidated.
+
+Spill path
+----------
+
+The spill engine walks steps ``i`` from 0 to 255 and reads quad ``bitrev8(i)`` from all five macros of its buffer, one quad a cycle at four lanes. The bit-reversed order places consecutive quads in different quarters of the tile, so a uniform region ahead of a detailed one does not starve the AXI port. The quad (544 bits) is registered in the macro channels and carried east through two pipeline stages to the compressor.
+
+The compressor takes the first class that applies: uniform, sample-resolved, base-plus-delta or raw. Records are 2, 5, 10 or 17 words. The base-plus-delta record holds a base sample and 4-bit signed deltas for the 60 other channels, so it is 1 + 1 + 8 words, with 16 bits unused. Four-bit deltas were chosen because the record must stay under half the raw size for a quad to count toward 2:1, and a fifth bit would make it 1 + 1 + 10 words.
+
+The packer takes a whole record a cycle into a word buffer of at least 24 words and sends a beat whenever eight words are held, so records share beats and the W channel can carry a beat each cycle. Its record FIFO absorbs the compressor's latency: the packer counts quads in flight from the walk's issue strobe and holds the walk through ``pk_quad_ready`` when the FIFO could overflow. The 256 class codes form the 512-bit header, which is sent last, as the first two beats of the slot.
+
+Refill path
+-----------
+
+A refill first reads beats 0 to 65 of the slot, because every record is at least 66 beats long (256 records of at least 2 words, plus the header). The unpacker sums the header's record lengths while the data beats arrive and reports the length. The sequencer then requests the rest. The header is back about 10 cycles after the first address, well before beat 66, so the R channel stays busy.
+
+The length does not have to come with the command, so a ``REFILL`` can follow its ``SPILL`` at once and wait in the block. A tiler that knows the length can pass it, and a mismatch with the header ends the refill with a format error. The unpacker streams beats back into records by their class codes, a record FIFO absorbs the difference between short and long records, and the decompressor writes one quad a cycle in the same bit-reversed order.
+
+Sequencer and ordering
+----------------------
+
+Commands are accepted into a four-entry queue, start in order and complete in order. A command starts when its engine is free and its buffer is owned by the blend port or free. A spill frees its buffer when its last quad has been read, so the refill of the next tile into that buffer can start while the spill's writes are still in flight.
+
+The in-flight spill table has four entries: tile, bursts without a B response, and a bit set when the header burst has been issued. An entry is written when the ``SPILL`` is accepted, so a refill accepted after it always sees it as older, even while the spill still waits for its buffer. No ``SPILL`` is accepted while the table is full. An entry is freed only by the B that brings its count to zero after its header burst, so a B that arrives during a uniform stretch cannot free it early.
+
+Each refill records at acceptance which entries are older. Its read requests wait while an older entry holds its tile. An entry that is freed clears its bit in every refill, so a reused entry is never taken as older. A younger spill is never compared, which avoids the deadlock of a refill waiting for a spill that waits for it. A spill's first write address waits while an older refill of its tile has reads outstanding, and while an older table entry holds its tile, so two spills of one tile reach the L2 in order. All writes use one AXI ID, so B responses return in burst order and each credits the oldest entry with bursts outstanding.
+
+These rules were model-checked before the sequencer was written, as the Basilisk-PRS sequencer model note describes.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` is 937.5 ps in mode func and 10 ns in mode shift. ``pclk`` is 10 ns in both and asynchronous to ``clk``. Every flip-flop has a synchronous reset, because no ASAP7 scan flop has an asynchronous one. Each reset input enters a two-flop synchronizer in its own domain, and every clock gate ORs its domain's synchronized reset into its enable, so gated flops are clocked while their reset is asserted.
+
+The minimum reset length is 8 cycles of the reset's own clock: two for the synchronizer, one for the synchronous reset to act, and margin for a clock gate that must open first. Neither reset needs the other clock, because the handshakes between the domains are four-phase and return to idle from either side.
+
+Configuration passes from ``pclk`` to ``clk`` and status back by four-phase request and acknowledge handshakes through two-flop synchronizers, with the data held stable while the request is up. The APB side repeats the configuration transfer continuously, so the core side fetches it again after its own reset with no extra state. The core side takes ``BASE`` and ``AXI_ATTR`` at the start of each command. Error events accumulate on the core side until a status transfer carries them, so none is lost.
+
+``rst_n`` is also ARESETn of the AXI link. The integration must reset the L2 port with it, since no transaction survives a core reset.
+
+Clock gates (``prs_clock_gate``, an ``ICGx2_ASAP7_75t_L`` with ``SE`` on ``scan_en``) sit on the compressor, packer, unpacker, decompressor, the AXI data buffers and the mask-line buffer. Full scan uses 16 chains, 15 on ``clk`` and one on ``pclk``, so no chain crosses a clock and no lockup latch is needed. The flops are swapped for ``SDFHx*`` by an OpenDB script after the floorplan and stitched by location after global placement, because the kit's ``scan_replace`` crashes. No chain ends on a synchronizer's first stage.
+
+Technology
+----------
+
+The approved technology is built from the installed ASAP7 platform into run-time copies by the set-up script in ``tech/``. It removes every cell below x1 drive (every ``xp`` size, the ``HB*xp67`` hold cells among them), ``FAx1``, ``HAxp5`` and the ``MAJ*`` cells, and every cell with two or more AND or OR legs of three inputs. In this kit every AOI and OAI of that shape is already below x1, so the rule is applied to the AO and OA cells of the same shape as well (``AO33``, ``AO331``, ``AO332``, ``AO333``, ``OA33``, ``OA331``, ``OA332``, ``OA333``). Tap, filler and decap cells have no drive and stay. SLVT flops, latches and clock gates are removed, and the clock tree uses LVT cells only. The LVT, RVT and SLVT libraries are all loaded, and SLVT may be used in data logic up to 28% of instances. ``scripts/check_cells.py`` reads the routed netlist and fails on any instance outside the list, any SLVT flop or clock-tree cell, or an SLVT share above 28%.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle whose core gives 52% utilization, counted as the standard-cell area of the synthesized netlist plus the macro area, over the core area. With about 7,600 um2 of cells and 11,938 um2 of macros the core is about 238 x 158 um. The outline is fixed at RTL freeze.
+
+- The ten macros stand in one row along the north edge, where there are no ports, unrotated.
+- They are grouped by position. The color macro of buffer 0 (mirrored, pins east) and that of buffer 1 (pins west) face one shared channel, for each position. The two mask macros are stacked in one 84 um column with their pins on one channel. Pairs stand back to back.
+- Each channel holds the buffer select of its position, the spill read register and room for about five hold buffers on every macro input. A channel serves about 530 signal pins, and its width is set from that count and the free vertical tracks.
+- Below the row, the arbiter and the blend-port flops sit at the west end, the sequencer and APB registers toward the south middle, and the compressor, packer, unpacker, decompressor and AXI manager toward the east, in the order of the data flow.
+- ``bp_*`` pins are on the west edge, ``m_axi_*`` on the east, and ``tl_*``, ``apb_*``, clocks, resets and scan on the south. Side edges use M4 and M6, the south edge M5.
+- A third of the M7 tracks is reserved for the top's L2 request bus, as four vertical bands of equal width over the full height. No band touches a die edge, M7 power straps run between and beside them, and the bands lie over macro bodies where the row allows. No block wire, via or strap is placed on M7 inside a band.
+
+The floorplan, the pins and the bands are written by ``flow/floorplan.py``, which finds the macros, ports and rows by query.
+
+Power grid
+----------
+
+M1 and M2 rails, M5 and M6 straps, M7 straps outside the reserved bands, and M8 and M9 straps carrying power only, with the block's supply pins on M9. Each macro has a grid from its M4 pins to M5 and M6. For analysis the macros draw 6 mW (256x128) and 2 mW (256x32), 52 mW in all. With about 40 mW of logic the block dissipates about 90 mW in 0.038 mm2. The static drop limit of 2% is 14 mV at the typical 0.7 V, which needs a dense M8 and M9 mesh and straps over the macros. Inside a band, current reaches M6 only from the band's two edges, which is why no band is wider than about 20 um or touches the die edge.
+
+Timing budgets
+--------------
+
+At the slow corner the blend read cycle has 937.5 ps, less 30 ps of uncertainty and about 20 ps of setup. The macro takes 240 ps after its 10% derate, the two selects and the write-register bypass about 90 ps and the 200 um wire about 100 ps, which leaves about 450 ps. Ports keep 937.5 ps less the outside delay: 562.5 ps for ``bp_*``, 517.5 ps for ``tl_*`` and 467.5 ps for ``m_axi_*``. Every interface is registered at its edge. The AXI ready inputs only select whether an output register loads its next entry. The rotators, the delta checks and the class decision are pipelined until placed slack at the slow corner, with scan flops, clock gates, OCV and uncertainty in, is within 5% of the period.
+
+Throughput
+----------
+
+A raw tile is 256 records of 17 words, 544 beats, plus the 2-beat header. A tile that compresses 2:1 has at most 273 beats. AXI moves one beat a cycle, so with the streaming packer and the bit-reversed order a spill or refill takes about the larger of 256 cycles and its beat count, plus a pipeline latency of about 20 cycles. For a tile whose long records all come last in walk order the time approaches 256 plus the beat count, because the walk cannot run ahead of the packer by more than its FIFO.
+
+The bench's workload run measures four figures with an L2 model that has no wait states, returns the first read beat 8 cycles after its address and each B 4 cycles after a burst's last beat. Each figure starts when the command is accepted or gets its buffer, whichever is later.
+
+============================ ================================================== =======
+figure                       ends                                               goal
+============================ ================================================== =======
+``spill_2to1_cycles``        last W beat of the spill accepted                  300
+``refill_2to1_cycles``       last quad of the refill written                    300
+``spill_raw_cycles``         as above, raw tile                                 600
+``refill_raw_cycles``        as above, raw tile                                 600
+============================ ================================================== =======
+
+The 2:1 figures are the worse of two tiles: one with classes mixed quad by quad, and one whose upper half is uniform while the lower half has 110 raw and 18 uniform quads. That tile is 273 beats. With all 128 lower quads raw it would be 306 beats, which no design at one beat a cycle can move in 300 cycles, and it would not be a 2:1 tile.
+
+Choices
+-------
+
+================================== ======================================================================
+choice                             reason
+================================== ======================================================================
+4-bit deltas, record of 10 words   keeps base-plus-delta under half of raw
+mask-line buffer of 8 lines, FIFO   two quads a request plus the read-to-write lag of quad-ordered traffic
+write bursts of 4 beats            the AXI manager issues a burst once its beats are held, so its FIFO stays at about six beats
+read bursts of 16 beats            fewer addresses; reads need no data before the address
+in-flight table of 4 entries       the compare sits in one cycle with the read-address decision
+command queue of 4 entries         a spill, a refill and a clear of the two buffers can wait behind a running command
+slot stride 20 KiB                 a raw record is 17,472 bytes, and 4 KiB alignment keeps bursts inside pages
+single AXI ID each way             B responses in order, so each credits the oldest table entry
+================================== ======================================================================

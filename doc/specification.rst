@@ -106,6 +106,10 @@ The in-flight spill table has four entries: tile, bursts without a B response, a
 
 Each refill records at acceptance which entries are older. Its read requests wait while an older entry holds its tile. An entry that is freed clears its bit in every refill, so a reused entry is never taken as older. A younger spill is never compared, which avoids the deadlock of a refill waiting for a spill that waits for it. A spill's first write address waits while an older refill of its tile has reads outstanding, and while an older table entry holds its tile, so two spills of one tile reach the L2 in order. All writes use one AXI ID, so B responses return in burst order and each credits the oldest entry with bursts outstanding.
 
+Two same-cycle cases need a mask. Older marks taken in the cycle in which a B frees an entry leave that entry out, or a refill would wait on a younger spill that reuses it. A spill that starts in the cycle of an older refill's last R beat does not set its wait, or it would wait forever. The compare reads the registered table with no bypass: an entry written in the compare cycle always belongs to a younger spill, and an entry freed in that cycle holds the read for one more cycle.
+
+The wait between two spills of one tile is not needed with an L2 that keeps writes of one ID to one address in order, as AXI requires. It is kept because it reuses the refill's compare and leaves the slot's content independent of that property of the L2.
+
 These rules were model-checked before the sequencer was written, as the Basilisk-PRS sequencer model note describes.
 
 Clocks, resets and test

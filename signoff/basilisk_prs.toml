@@ -1,0 +1,92 @@
+include = "signoff/basilisk_prs.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/basilisk_prs/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/basilisk_prs/base/6_final.odb"
+gds = "build/flow/results/asap7/basilisk_prs/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/basilisk_prs.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/basilisk_prs.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# PORT BUDGETS
+# The functional interfaces keep their func budgets in shift, where both clocks run at 10 ns.
+[[timing.port]]
+name = "bp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
+[[timing.port]]
+name = "tl_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# The tester's side of the scan ports is not specified, so they get half the func core period in both modes.
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.46875]
+output_ns = [0.0, 0.46875]
+
+# MACROS
+# Both have a typical view only. The SDC derates their delays by 10%.
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift every synchronizer flop takes its scan input, so the raw resets reach no register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs/cfg_req", "u_apb_regs/cfg_ack", "u_apb_regs/status_req", "u_apb_regs/status_ack"]
+reason = "request and acknowledge of the four-phase configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs/cfg_hold_*", "u_apb_regs/status_hold_*"]
+reason = "configuration and status words, held while the request is up and taken on the synchronized request"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement"
+
+# POWER
+[power]
+workload = "test=workload"

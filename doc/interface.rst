@@ -8,7 +8,7 @@ Conventions
 
 Every port except the clocks, resets and scan belongs to one interface, named by its prefix. ``bp_*``, ``tl_*`` and ``m_axi_*`` are timed by ``clk``, ``apb_*`` by ``pclk``. A cycle below is a cycle of the interface's clock. Buses are little-endian: element ``k`` of width ``w`` occupies bits ``[w*k+w-1 : w*k]``.
 
-A transfer on a valid/ready pair takes place at a rising edge at which both are high. Once valid is high it stays high, with its payload unchanged, until the transfer. Every output of the block comes from a flip-flop, and every input goes to a flip-flop before it reaches other logic, with the exception of the AXI ``*ready`` inputs, which select whether the output registers load their next entry.
+A transfer on a valid/ready pair takes place at a rising edge at which both are high. Once valid is high it stays high, with its payload unchanged, until the transfer. Every output of the block comes from a flip-flop, and every input goes to a flip-flop before it reaches other logic, with three exceptions: the AXI ``*ready`` inputs and ``tl_rsp_ready`` select whether the output registers load their next entry, and the APB address and controls select what ``apb_prdata`` and ``apb_pslverr`` load for the access phase.
 
 Pixels, quads and samples
 ~~~~~~~~~~~~~~~~~~~~~~~~~

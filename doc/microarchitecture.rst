@@ -13,7 +13,7 @@ prs_bank_arb   blend port, conflicts, color write registers, mask-line buffer, b
 prs_tile_buf   ten SRAM wrappers, per-macro input select, blend read select, spill read register
 prs_comp       class decision and record encoding for one quad
 prs_pack       record FIFO, word rotator into 256-bit beats, header, flow control of the spill walk
-prs_unpack     header capture, word rotator from beats back into records, record FIFO
+prs_unpack     header capture, beat queue, word rotator from beats back into records
 prs_decomp     record expansion to a quad, refill writes into the tile buffer
 prs_seq        command queue, ownership, spill walk, refill reads, clear, in-flight table, responses
 prs_axi_mgr    AXI4 bursts, write beat FIFO, read beat buffer, port registers
@@ -93,17 +93,18 @@ pk_quad_ready                          pack  registered; when high in cycle ``n`
 rec_valid, rec_last                    comp  one record, and whether it is the last of the tile
 rec_class[1:0], rec_nwords[4:0]        comp  class code and record length in words (2, 5, 10 or 17)
 rec_words[543:0]                       comp  word 0 the mask word, then the color words; unused words are zero
+rec_stall                              pack  registered; the record FIFO is full, so the comp's stages hold
 wb_valid, wb_ready                     pack  write beat handshake to the AXI manager
 wb_data[255:0], wb_strb[31:0]          pack  beat and byte strobes (low for unused words of the last data beat)
 wb_header, wb_last                     pack  the beat is a header beat; the beat is the last of the tile (header beat 1)
 ====================================== ===== =====================================================================
 
-``prs_comp`` takes ``sp_q_*`` through its own input registers and has a fixed latency with no stall. ``prs_pack`` counts the quads between issue and its record FIFO, so it never drops a record, and collects the 256 class codes into the header, which it sends after the last data beat.
+``prs_comp`` takes ``sp_q_*`` through its own input registers. Its later stages stall while ``rec_stall`` (from the packer, registered) is high, and each stage's registers sit behind a clock gate whose enable is that stage's advance. The first input register takes every quad, since the tile buffer cannot stall. ``prs_pack`` counts the quads between issue and its three-entry record FIFO, so with the comp's stages it has room for every quad in flight, and collects the 256 class codes into the header, which it sends after the last data beat. The ``wb_*`` outputs come straight from the packer's word ring and hold until taken.
 
 AXI manager
 -----------
 
-The write side takes the slot address when a spill starts and forms bursts from the beat stream: data bursts of up to four beats ending at 128-byte boundaries, issued when four beats are held or the data ends, at ``slot + 64 + 32*k``, then the header burst at ``slot``.
+After it reports a header AW, the AXI manager waits two cycles before it forms the next spill's first burst, so that ``wr_aw_enable`` already belongs to the new spill. The write side takes the slot address when a spill starts and forms bursts from the beat stream: data bursts of up to four beats ending at 128-byte boundaries, issued when four beats are held or the data ends, at ``slot + 64 + 32*k``, then the header burst at ``slot``.
 
 ================================ ===== =========================================================================
 signal                           from  meaning
@@ -135,7 +136,7 @@ urec_last                        unpack last record of the tile
 rf_done                          decomp the last quad has been written
 ================================ ===== =========================================================================
 
-The decompressor counts steps from ``rf_start`` and writes record ``i`` to quad ``bitrev8(i)`` through ``rf_wr_*``.
+The decompressor counts steps from ``rf_start`` and writes record ``i`` to quad ``bitrev8(i)`` through ``rf_wr_*``. ``hdr_valid`` is a level from the length sum until the next ``rf_start`` or ``rf_abort``. The decompressor does not see ``rf_abort``, so a record handed over in the abort cycle can still be written up to two cycles later, and the sequencer frees the buffer no earlier than eight cycles after ``rf_abort``.
 
 Sequencer
 ---------

@@ -52,7 +52,7 @@ prs_bank_arb   7,000            blend port registers, conflict count, write regi
 prs_tile_buf   5,000            macro input select, blend read select, 544-bit spill read register
 prs_comp       10,000           60 channel delta checks, equality trees, class decision, record encoder
 prs_pack       7,000            record FIFO, 32-bit word rotator into beats, 512-bit header
-prs_unpack     7,000            header, length sum, word rotator back into records, record FIFO
+prs_unpack     7,000            header, length sum, six-beat queue, word rotator back into records
 prs_decomp     7,000            record expansion, refill write register
 prs_seq        2,000            command queue, in-flight table, walk and burst counters, responses
 prs_axi_mgr    5,000            burst former, write beat FIFO, read beat buffer, port registers
@@ -88,14 +88,14 @@ The spill engine walks steps ``i`` from 0 to 255 and reads quad ``bitrev8(i)`` f
 
 The compressor takes the first class that applies: uniform, sample-resolved, base-plus-delta or raw. Records are 2, 5, 10 or 17 words. The base-plus-delta record holds a base sample and 4-bit signed deltas for the 60 other channels, so it is 1 + 1 + 8 words, with 16 bits unused. Four-bit deltas were chosen because the record must stay under half the raw size for a quad to count toward 2:1, and a fifth bit would make it 1 + 1 + 10 words.
 
-The packer takes a whole record a cycle into a word buffer of at least 24 words and sends a beat whenever eight words are held, so records share beats and the W channel can carry a beat each cycle. Its record FIFO absorbs the compressor's latency: the packer counts quads in flight from the walk's issue strobe and holds the walk through ``pk_quad_ready`` when the FIFO could overflow. The 256 class codes form the 512-bit header, which is sent last, as the first two beats of the slot.
+The packer takes a whole record a cycle into a word buffer of at least 24 words and sends a beat whenever eight words are held, so records share beats and the W channel can carry a beat each cycle. The compressor's stages can stall, so quads in flight wait in its own registers, and the packer's record FIFO needs only three entries. The packer counts quads in flight from the walk's issue strobe and holds the walk through ``pk_quad_ready`` when the comp's stages and the FIFO together could overflow. The 256 class codes form the 512-bit header, which is sent last, as the first two beats of the slot.
 
 Refill path
 -----------
 
 A refill first reads beats 0 to 65 of the slot, because every record is at least 66 beats long (256 records of at least 2 words, plus the header). The unpacker sums the header's record lengths while the data beats arrive and reports the length. The sequencer then requests the rest. The header is back about 10 cycles after the first address, well before beat 66, so the R channel stays busy.
 
-The length does not have to come with the command, so a ``REFILL`` can follow its ``SPILL`` at once and wait in the block. A tiler that knows the length can pass it, and a mismatch with the header ends the refill with a format error. The unpacker streams beats back into records by their class codes, a record FIFO absorbs the difference between short and long records, and the decompressor writes one quad a cycle in the same bit-reversed order.
+The length does not have to come with the command, so a ``REFILL`` can follow its ``SPILL`` at once and wait in the block. A tiler that knows the length can pass it, and a mismatch with the header ends the refill with a format error. The unpacker streams beats back into records by their class codes, and the decompressor writes one quad a cycle in the same bit-reversed order. A run of short records leaves the unpacker's 32-word buffer full while the R channel keeps delivering, and a following run of raw records needs more than eight words a cycle. A six-beat queue in front of the word buffer, which moves up to two beats a cycle into it, absorbs that difference. Without it the R channel lost 20 to 31 cycles on the 2:1 tiles.
 
 Sequencer and ordering
 ----------------------

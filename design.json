@@ -19,24 +19,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9375, "target_ns": 0.9375},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "basilisk_prs_tb",
-    "files": ["tb/prs_tb_pkg.sv", "tb/prs_l2_model.sv", "tb/basilisk_prs_tb.sv"],
+    "files": [
+      "tb/prs_tb_pkg.sv",
+      "tb/prs_l2_model.sv",
+      "tb/basilisk_prs_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload", "+test=classes", "+test=blend", "+test=axi", "+test=ordering", "+test=apb", "+test=reset", "+test=reset_sweep", "+test=random +seed=1", "+test=random +seed=2"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=classes",
+      "+test=blend",
+      "+test=axi",
+      "+test=ordering",
+      "+test=apb",
+      "+test=reset",
+      "+test=reset_sweep",
+      "+test=sequencer",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/prs_ref.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/basilisk_prs.sdc"]},
-  "goal": {"figure": "bench_spill_2to1_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/basilisk_prs.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_spill_2to1_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

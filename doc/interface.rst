@@ -8,7 +8,7 @@ Conventions
 
 Every port except the clocks, resets and scan belongs to one interface, named by its prefix. ``bp_*``, ``tl_*`` and ``m_axi_*`` are timed by ``clk``, ``apb_*`` by ``pclk``. A cycle below is a cycle of the interface's clock. Buses are little-endian: element ``k`` of width ``w`` occupies bits ``[w*k+w-1 : w*k]``.
 
-A transfer on a valid/ready pair takes place at a rising edge at which both are high. Once valid is high it stays high, with its payload unchanged, until the transfer. Every output of the block comes from a flip-flop, and every input goes to a flip-flop before it reaches other logic, with three exceptions: the AXI ``*ready`` inputs and ``tl_rsp_ready`` select whether the output registers load their next entry, and the APB address and controls select what ``apb_prdata`` and ``apb_pslverr`` load for the access phase.
+A transfer on a valid/ready pair takes place at a rising edge at which both are high. Once valid is high it stays high, with its payload unchanged, until the transfer. Every output of the block comes from a flip-flop. Each ready output is also masked by its domain's synchronized reset, so that no transfer is accepted in the first cycle of a reset. Every input goes to a flip-flop before it reaches other logic, with three exceptions: the AXI ``*ready`` inputs and ``tl_rsp_ready`` select whether the output registers load their next entry, and the APB address and controls select what ``apb_prdata`` and ``apb_pslverr`` load for the access phase.
 
 Pixels, quads and samples
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -249,7 +249,7 @@ offset  register     access    fields                                           
 0x004   CTRL         RW        0 ENABLE: the core side accepts commands                0
 0x008   BASE_LO      RW        31:12 slot region base, address bits 31:12; 11:0 read 0 0
 0x00C   BASE_HI      RW        7:0 address bits 39:32                                  0
-0x010   AXI_ATTR     RW        3:0 AWCACHE, 6:4 AWPROT, 11:8 ARCACHE, 14:12 ARPROT     0x0000_3003
+0x010   AXI_ATTR     RW        3:0 AWCACHE, 6:4 AWPROT, 11:8 ARCACHE, 14:12 ARPROT     0x0000_0303
 0x020   STATUS       RO        1:0 owned by the blend port, 3:2 owned by an engine,    0
                                4 commands pending, 5 configuration loaded
 0x024   ERROR        RW1C      0 AXI write error, 1 AXI read error, 2 format error,    0
@@ -271,8 +271,8 @@ Each reset is asserted asynchronously and released through a two-flop synchroniz
 =========== ============================ =========================================================================
 reset       minimum length               effect of this reset alone
 =========== ============================ =========================================================================
-rst_n       8 ``clk`` cycles             Every ``clk`` flip-flop returns to its reset value. Commands, responses and in-flight spills are dropped, both buffers become free with undefined content, mask lines are dropped. ``bp_req_ready``, ``tl_cmd_ready``, ``tl_rsp_valid``, ``bp_rsp_valid``, every AXI valid, ``m_axi_bready`` and ``m_axi_rready`` are low from the third ``clk`` edge of the reset until at least the third edge after its release, and ``tl_cmd_ready`` stays low until the configuration has been fetched. The APB registers keep their values. The L2 port of the ``m_axi_*`` link must be reset with it, since no transaction survives.
-presetn     8 ``pclk`` cycles            Every ``pclk`` flip-flop returns to its reset value, so the registers take their reset values, ``ENABLE`` included, and these reach the core side after the reset. ``apb_pready`` is low from the third ``pclk`` edge of the reset until the third edge after its release, so an access started then is stretched, not lost. Commands already accepted finish with the configuration that they took.
+rst_n       8 ``clk`` cycles             Every ``clk`` flip-flop returns to its reset value. Commands, responses and in-flight spills are dropped, both buffers become free with undefined content, mask lines are dropped. ``bp_req_ready``, ``tl_cmd_ready``, ``m_axi_bready`` and ``m_axi_rready`` are low from the second ``clk`` edge of the reset until at least the second edge after its release, and ``tl_rsp_valid``, ``bp_rsp_valid`` and every AXI valid from the third edge, and ``tl_cmd_ready`` stays low until the configuration has been fetched. The APB registers keep their values. The L2 port of the ``m_axi_*`` link must be reset with it, since no transaction survives.
+presetn     8 ``pclk`` cycles            Every ``pclk`` flip-flop returns to its reset value, so the registers take their reset values, ``ENABLE`` included, and these reach the core side after the reset. ``apb_pready`` is low from the second ``pclk`` edge of the reset until the second edge after its release, so an access started then is stretched, not lost. Commands already accepted finish with the configuration that they took.
 both        8 cycles of each clock       Both of the above.
 =========== ============================ =========================================================================
 

@@ -69,6 +69,10 @@ module prs_apb_regs (
   logic        mapped;
   logic [31:0] read_data;
 
+  logic        pready_q;
+
+  // The register still holds 1 in the first cycle of a reset, so the reset masks it.
+  assign apb_pready = pready_q & !preset;
   assign write_access = apb_psel && apb_penable && apb_pwrite && apb_pready;
 
   always_comb begin
@@ -90,10 +94,10 @@ module prs_apb_regs (
 
   always_ff @(posedge pclk) begin
     if (preset) begin
-      apb_pready <= 1'b0;
+      pready_q <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
-      apb_pready <= 1'b1;
+      pready_q <= 1'b1;
       if (apb_psel) begin
         apb_pslverr <= !mapped;
       end
@@ -111,7 +115,7 @@ module prs_apb_regs (
       ctrl_enable <= 1'b0;
       base_low <= '0;
       base_high <= '0;
-      axi_attr <= 15'h3003;
+      axi_attr <= 15'h0303;
       status <= '0;
       error <= '0;
       error_tile <= '0;

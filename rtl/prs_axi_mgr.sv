@@ -83,6 +83,7 @@ module prs_axi_mgr (
   logic rresp_q;
   logic rlast_q;
   logic rready_d;
+  logic rready_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -410,9 +411,15 @@ module prs_axi_mgr (
   end
 
   // B CHANNEL
+  logic bready_q;
+
   always_ff @(posedge clk) begin
-    m_axi_bready <= !reset;
+    bready_q <= !reset;
   end
+
+  // The registers still hold 1 in the first cycle of a reset, so the reset masks them.
+  assign m_axi_bready = bready_q & !reset;
+  assign m_axi_rready = rready_q & !reset;
 
   assign b_fire = bvalid_q & bready_d;
   assign b_err = b_fire & bresp_q;
@@ -506,7 +513,7 @@ module prs_axi_mgr (
 
     prs_clock_gate u_gate (
       .clk     (clk),
-      .enable  (m_axi_rready && rb_capture == i),
+      .enable  (m_axi_rready && rb_capture == RB_BITS'(i)),
       .scan_en (scan_en),
       .reset   (reset),
       .gclk    (rb_entry_clk[i])
@@ -526,7 +533,7 @@ module prs_axi_mgr (
     if (reset) begin
       rb_wr_ptr <= '0;
       rb_rd_ptr <= '0;
-      m_axi_rready <= 1'b0;
+      rready_q <= 1'b0;
     end else begin
       if (r_beat) begin
         rb_wr_ptr <= rb_wr_ptr + 1'b1;
@@ -534,7 +541,7 @@ module prs_axi_mgr (
       if (rb_pop) begin
         rb_rd_ptr <= rb_rd_ptr + 1'b1;
       end
-      m_axi_rready <= (rb_committed < (RB_BITS+2)'(RB_DEPTH)) & (rl_outstanding | rd_accept);
+      rready_q <= (rb_committed < (RB_BITS+2)'(RB_DEPTH)) & (rl_outstanding | rd_accept);
     end
   end
 

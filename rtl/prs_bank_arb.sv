@@ -45,6 +45,7 @@ module prs_bank_arb (
   logic                skid_valid_next;
   logic                current_valid;
   logic                accept;
+  logic [1:0]          req_ready_q;
   logic                finish;
   logic                current_free;
   logic                current_load;
@@ -185,6 +186,8 @@ module prs_bank_arb (
   assign req_in = {bp_req_wr_color, bp_req_wr_pend, bp_req_wr_cov, bp_req_wr_addr, bp_req_rd_addr,
                    bp_req_wr_en, bp_req_rd_en, bp_req_buf};
 
+  // The register still holds 1 in the first cycle of a reset, so the reset masks it.
+  assign bp_req_ready = req_ready_q & {2{!reset}};
   assign accept = bp_req_valid & bp_req_ready[bp_req_buf];
   assign current_free = !current_valid | finish;
   assign current_load = current_free & (skid_valid | accept);
@@ -769,14 +772,14 @@ module prs_bank_arb (
   always_ff @(posedge clk) begin
     if (reset) begin
       bp_rsp_valid <= '0;
-      bp_req_ready <= '0;
+      req_ready_q <= '0;
       bp_buf_owned <= '0;
       release_done <= '0;
     end else begin
       bp_rsp_valid <= return_valid;
       bp_buf_owned <= own_blend;
       for (int b = 0; b < 2; b++) begin
-        bp_req_ready[b] <= own_blend[b] & !release_req[b] & !release_busy & !skid_valid_next;
+        req_ready_q[b] <= own_blend[b] & !release_req[b] & !release_busy & !skid_valid_next;
         release_done[b] <= release_quiet[b] & !(|write_reg_valid[4 * b +: 4])
                            & !(|(line_valid & (b == 1 ? line_buf : ~line_buf)))
                            & !(evict_pending & (evict_buf == 1'(b)));

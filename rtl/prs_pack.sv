@@ -213,7 +213,7 @@ module prs_pack (
   always_comb begin
     head_words = fifo_empty ? input_entry[543:0] : '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      head_words = head_words | ((!fifo_empty && fifo_read_ptr[entry]) ? fifo_data[entry][543:0] : '0);
+      head_words = head_words | ((!fifo_empty && fifo_read_ptr[entry]) ? 544'(fifo_data[entry]) : '0);
     end
   end
 
@@ -246,8 +246,8 @@ module prs_pack (
     head_last_next = 1'b0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       if (fifo_read_next[entry]) begin
-        head_class_next = fifo_data[entry][545:544];
-        head_last_next = fifo_data[entry][546];
+        head_class_next = 2'(fifo_data[entry] >> 544);
+        head_last_next = 1'(fifo_data[entry] >> 546);
       end
     end
     if (fifo_write && fifo_write_ptr == fifo_read_next) begin

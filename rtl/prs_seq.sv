@@ -700,15 +700,20 @@ module prs_seq #(
   // Ready is registered, so it also counts the command that may be taken in this cycle.
   logic [2:0] committed;
 
+  logic       cmd_ready_q;
+
   assign committed = valid_count + {2'b00, accept} + {2'b00, tl_cmd_ready};
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      tl_cmd_ready <= 1'b0;
+      cmd_ready_q <= 1'b0;
     end else begin
-      tl_cmd_ready <= cfg_loaded & cfg_enable & (committed < 3'(DEPTH));
+      cmd_ready_q <= cfg_loaded & cfg_enable & (committed < 3'(DEPTH));
     end
   end
+
+  // The register still holds 1 in the first cycle of a reset, so the reset masks it.
+  assign tl_cmd_ready = cmd_ready_q & !reset;
 
   // RESPONSES
   always_ff @(posedge clk) begin

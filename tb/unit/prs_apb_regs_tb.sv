@@ -208,7 +208,7 @@ module prs_apb_regs_tb;
     expect_read(12'h004, 32'h0, 1'b0);
     expect_read(12'h008, 32'h0, 1'b0);
     expect_read(12'h00C, 32'h0, 1'b0);
-    expect_read(12'h010, 32'h0000_3003, 1'b0);
+    expect_read(12'h010, 32'h0000_0303, 1'b0);
     expect_read(12'h024, 32'h0, 1'b0);
     expect_read(12'h028, 32'h0, 1'b0);
     expect_read(12'h02C, 32'h0, 1'b0);
@@ -216,13 +216,13 @@ module prs_apb_regs_tb;
     expect_read(12'h030, 32'h0, 1'b1);
     expect_read(12'hFFC, 32'h0, 1'b1);
     expect_read(12'h006, 32'h0, 1'b1);
-    check(cfg_loaded && !cfg_enable && cfg_attr == 15'h3003 && cfg_base == 28'd0, "configuration after reset");
+    check(cfg_loaded && !cfg_enable && cfg_attr == 15'h0303 && cfg_base == 28'd0, "configuration after reset");
     expect_read(12'h020, 32'h20, 1'b0);
 
     // Writes, read-only fields and the crossing time
-    write_and_time(12'h008, 32'hDEAD_BEEF, 28'h00_DEADB, 15'h3003, 1'b0);
+    write_and_time(12'h008, 32'hDEAD_BEEF, 28'h00_DEADB, 15'h0303, 1'b0);
     expect_read(12'h008, 32'hDEAD_B000, 1'b0);
-    write_and_time(12'h00C, 32'hFFFF_FFA5, 28'hA5_DEADB, 15'h3003, 1'b0);
+    write_and_time(12'h00C, 32'hFFFF_FFA5, 28'hA5_DEADB, 15'h0303, 1'b0);
     expect_read(12'h00C, 32'h0000_00A5, 1'b0);
     write_and_time(12'h010, 32'hFFFF_5A5A, 28'hA5_DEADB, 15'h5A5A, 1'b0);
     expect_read(12'h010, 32'h0000_5A5A, 1'b0);
@@ -294,7 +294,7 @@ module prs_apb_regs_tb;
     // APB reset alone returns the registers to reset values on both sides
     apb_reset(8);
     repeat (12) @(posedge pclk);
-    check(cfg_loaded && !cfg_enable && cfg_base == 28'd0 && cfg_attr == 15'h3003, "reset values sent after APB reset");
+    check(cfg_loaded && !cfg_enable && cfg_base == 28'd0 && cfg_attr == 15'h0303, "reset values sent after APB reset");
     expect_read(12'h02C, 32'h0, 1'b0);
 
     // An access stretched across an APB reset completes after it
@@ -330,7 +330,7 @@ module prs_apb_regs_tb;
       repeat (14) @(posedge pclk);
       access(1'b1, 12'h00C, 32'h0000_0077);
       base = 28'(trial) << 8;
-      write_and_time(12'h008, {base[31:12], 12'h0}, {8'h77, base[31:12]}, 15'h3003, 1'b0);
+      write_and_time(12'h008, {base[31:12], 12'h0}, {8'h77, base[31:12]}, 15'h0303, 1'b0);
 
       // Counting works again once the crossing has settled
       access(1'b0, 12'h02C, 32'h0);

@@ -1,0 +1,121 @@
+Basilisk-PRS verification
+=========================
+
+The block is verified at its ports by one self-checking testbench, ``basilisk_prs_tb``, written from the Basilisk-PRS interface note and not from the RTL. It drives the blend port, the tiler link and the APB port, and plays the L2 on the AXI link. It never looks inside ``dut``. Every run ends with ``BENCH PASS`` only when every check passed, and with ``BENCH FAIL`` otherwise.
+
+Testbench
+---------
+
+The bench is three files:
+
+- ``tb/prs_tb_pkg.sv`` holds the event types and the bench's own record encoder, which builds a slot image from a tile.
+- ``tb/prs_l2_model.sv`` is the L2. Its memory is filled with a pattern made from the address, and it applies write strobes. It has settings for ready probability, R gaps, read latency, B latency, extra B delay, a pause of AWREADY and error responses on chosen B and R addresses. It is reset with ``rst_n``, which is the ARESETn of the link, and then drops every transaction.
+- ``tb/basilisk_prs_tb.sv`` holds the drivers, the scoreboard and the tests.
+
+Everything in the ``clk`` domain happens at the falling edge. The block's outputs come from flip-flops, so at the falling edge before a rising edge the bench knows every transfer that the rising edge will make. It drives its inputs there, half a cycle away from the edge. The APB port is driven the same way on ``pclk``, by one process that takes queued accesses and checks each answer. ``clk`` takes its period from ``+period_ns``. ``pclk`` is 10 ns and its edges fall 3.17 ns away from the ``clk`` grid, so the two clocks drift against each other.
+
+The scoreboard follows the block through its ports:
+
+- **Buffers.** A shadow of each buffer is updated by every accepted blend write, set to zero by a ``CLEAR`` and to the source record by a ``REFILL``. Each buffer's owner is tracked from ``bp_buf_owned``: a fall hands the buffer to the oldest command queued on it, a rise hands it back. A spill takes its snapshot of the shadow when it takes the buffer.
+- **Blend port.** Each accepted request gets its cycle count ``c`` from the interface formula and each read lane a window of edges in which its valid must come. Data, covered and pending bits are compared with the shadow as it was before the request's own writes. Responses must come in request order.
+- **Arbiter state.** Write registers, mask lines, their dirty state and line order are modelled exactly from reset. Where the interface leaves a detail open the bench keeps a lower and an upper bound instead: two lines allocated by one request, an eviction of a line that the same request uses, a hand-over (lines invalidated), or a dirty line that may have been written back in a free cycle. A quad not used since the reset always misses, and after enough free cycles no line is dirty, so the bounds stay tight.
+- **AXI.** Each write burst is matched to the spill of its slot, each read burst to the refill of its slot. Burst lengths, 128-byte and 512-byte boundaries, burst order, header last, ``AxCACHE`` and ``AxPROT``, every W beat and strobe against the slot image, and every R beat against the record that the refill must return are checked. The ordering rules on one tile are checked at each address: no read of a slot before every B of an older spill of the tile, no write before the last read beat of an older refill, no write before the last B of an older spill.
+- **Configuration.** Every value the APB registers have held is kept with the time its write completed. A command may use any value from the last one that has surely crossed (12 ``pclk`` cycles and two ``clk`` cycles) to the newest, and must keep the one it took for every burst.
+- **Resets.** From the third edge of a reset to the third edge after it, every ready and valid of the domain must be low. At the third edge of ``rst_n`` the bench drops its commands, reads and AXI bursts, frees both buffers and marks the slots of unfinished spills as unknown.
+- **Commands.** Responses come in acceptance order with the expected op, tile, buffer, status and beats. No command is accepted while ``ENABLE`` is surely 0 at the core side, no fifth command while four are running, no fifth ``SPILL`` while four are in flight.
+
+Each run has two watchdogs: a limit of 400 us of simulated time, and a stop after 30,000 cycles without a transfer while traffic is outstanding.
+
+Reference model and vectors
+---------------------------
+
+``model/prs_ref.py`` is the reference of the memory format: class decision, record encoding and decoding, walk order, header, packing into beats and record length. ``model/gen_cases.py`` writes the vectors into ``tests/cases`` (``make vectors``). It checks that every image decodes to its own tile and that every boundary quad takes the class that it was built for, and prints nothing when it passes.
+
+============ ======= ====================================================================================
+case         beats   content
+============ ======= ====================================================================================
+``raw``      546     every quad raw
+``mixed``    272     65 raw, 48 base-plus-delta, 96 sample-resolved and 47 uniform quads, mixed quad by quad
+``half``     273     pixel rows 0 to 15 uniform, the lower half 110 raw and 18 uniform quads
+``bounds``   337     deltas of -8 and 7 against -9 and 8 in every channel, wrap-around at 0 and 255, the signed midpoint, uniform and sample-resolved quads with one sample changed, masks of every kind, filled up with quads of all classes
+============ ======= ====================================================================================
+
+Each case has ``NAME_quads.hex`` (one 544-bit quad a line, mask word on top) and ``NAME_slot.hex`` (one beat a line, strobes on top), and ``lengths.hex`` holds the record lengths. When a run loads a case, the bench's own encoder must reproduce the model's image beat by beat, so the encoder can be trusted for the tiles that the runs build through the blend port.
+
+Runs
+----
+
+All runs together take about 5 s on Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - run
+     - drives and checks
+     - covers
+   * - ``test=workload``
+     - Refill, read back, spill and refill again the raw, mixed and half tiles, with blend traffic on the other buffer, then four ping-pong rounds of blended tiles. Prints the four figures and fails on one over its goal.
+     - throughput, findings 1, 2, 13 and 18
+   * - ``test=classes``
+     - Each case refilled from its slot and read back, then spilled and checked beat by beat. The same cases written through the blend port, the 66-beat record of a cleared buffer, and tiles of one class each.
+     - memory format, every class and boundary
+   * - ``test=blend``
+     - A request held off a free buffer, exact latency at ``c = 1``, all 625 patterns of positions over the four lanes, a write parked behind a read with a request right behind it, one pixel twice in a request, dirty lines evicted by back-to-back misses, misses in two quads, random conflicts, a quad-ordered stream with writes eight requests behind (one request a cycle), a hand-over right after reads of one position with a write parked, masks across a spill and refill of one buffer, and a request held while its buffer is away.
+     - blend port, findings 8, 9, 10, 11 and 14
+   * - ``test=axi``
+     - Random ready, R gaps, B delays and response ready. SLVERR and DECERR on a data B, a header B and R beats, EXOKAY on B and R, with status, ``ERROR``, ``ERR_TILE``, the freed buffer and every requested beat taken.
+     - AXI back-pressure and errors
+   * - ``test=ordering``
+     - A refill right behind its spill with no length and slow B, a spill while the reads of a refill of its tile are outstanding, two spills of one tile in flight, a spill waiting for its buffer with a refill behind it, a fifth spill held off, format errors and a reserved op.
+     - commands on one tile, findings 6, 7, 15, 16 and 17
+   * - ``test=apb``
+     - Reset values, every field, read-only fields, unmapped addresses, ``STATUS`` with a command pending, a BASE change between commands and during a spill, ``ENABLE`` cleared during traffic, RW1C, ``ERR_TILE`` and ``DONE_COUNT``.
+     - APB registers and the crossing
+   * - ``test=reset``
+     - ``rst_n`` alone in mid-burst on W, mid-refill and mid-blend, ``presetn`` alone with a spill running and an APB write started in the reset, and both together, each at 8 cycles of its clock, with an access on every port from the first cycle after.
+     - resets, finding 4
+   * - ``test=reset_sweep``
+     - A new ``BASE_LO``, then ``rst_n``, ``presetn`` or both after 0 to 127 ``clk`` cycles or 0 to 13 ``pclk`` cycles, then a refill that must use it.
+     - resets in every cycle of a crossing
+   * - ``test=sequencer``
+     - The six bench cases of the sequencer model's counterexamples, including the sweeps over the header B of a spill and over the last R beat of a refill.
+     - sequencer model
+   * - ``test=random +seed=N``
+     - 60 random steps of blend traffic, spills, refills and clears on tiles including ``0x8000`` and ``0xFFFF``, with random AXI and response back-pressure (seeds 1, 2 and 3).
+     - all of the above under random timing
+
+Figures
+-------
+
+The workload run's L2 has no wait states, returns the first read beat 8 cycles after its address and each B 4 cycles after the last beat of a burst. Both buffers are at the blend port when their commands are accepted, so every figure starts at the edge at which ``bp_buf_owned`` falls for the command, which is later than its acceptance.
+
+============================= ======================================================== =====
+figure                        ends                                                     goal
+============================= ======================================================== =====
+``spill_2to1_cycles``         last W beat of the spill (header beat 1), worse of the   300
+                              mixed and half tiles
+``refill_2to1_cycles``        ``bp_buf_owned`` rising for the refill, worse of the     300
+                              two tiles
+``spill_raw_cycles``          as above, raw tile                                       600
+``refill_raw_cycles``         as above, raw tile                                       600
+============================= ======================================================== =====
+
+Readings of the interface
+-------------------------
+
+These details are open in the interface note. The bench takes the reading below and keeps a bound where it cannot know more.
+
+- Every lane of a request looks up the mask lines as they stand at acceptance, and the misses are allocated afterwards.
+- After a conflicting request starts, one further request may be accepted in the next cycle. A request may be accepted while the one before it waits, but never while two wait.
+- A command counts as running until its work is seen to be done (its last B, or ``bp_buf_owned`` rising), so one that only waits for its response to be taken does not count against the four.
+- A freed buffer keeps its content, so a second spill of it writes the same record.
+- Only the strobed words of a slot are defined. A refill's beats are compared on those words.
+- ``DONE_COUNT`` counts responses since the last core reset, also after ``presetn`` alone.
+
+Not covered
+-----------
+
+- ``DONE_COUNT`` wrapping at 65,536 responses.
+- Scan chains, which have their own simulation.
+- An L2 that commits writes of one ID out of order, because the bench L2 keeps AXI order; the rule that keeps two spills of one tile apart is checked directly at each write address instead.

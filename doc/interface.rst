@@ -81,21 +81,21 @@ Reads are served first. A write whose macro is busy waits in the write register 
 
 The mask-line buffer holds eight quads' mask words. A line is allocated by the first read or write of its quad, replacing the oldest line (first in, first out). A dirty line is written back to the mask macro in any cycle in which no request uses that macro, or when it is evicted. A request with ``c = 1`` has no bank conflict and all its reads have ``s = 0``. For a request with ``c > 1`` every lane has ``0 <= s <= c - 1``.
 
-While a request is held, ``bp_req_ready`` is low. One further request can be accepted in the cycle after a conflicting one, because ready is registered. It then waits until the first is finished.
+While a request is held, one further request can be accepted into a skid register, because ready is registered. It waits there until the first is finished, and ``bp_req_ready`` is low while the skid register is full. Every lane of a request looks up the mask lines as they stand at acceptance, and its misses are allocated afterwards.
 
 Ordering on one pixel
 ~~~~~~~~~~~~~~~~~~~~~
 
-============================================== ==========================================================
-case                                           outcome
-============================================== ==========================================================
-read of a pixel in a later request than a write the read returns the written color and mask bits
-read and write of one pixel in one request     the read returns the old data
-two writes of one pixel in one request         lane 1 is applied after lane 0, so lane 1's data remain
-two reads of one pixel in one request          both return the same data, as two accesses of one macro
-two lanes on one macro                         a bank conflict, ``c`` as above
+=================================================== =======================================================
+case                                                outcome
+=================================================== =======================================================
+read of a pixel in a later request than a write     the read returns the written color and mask bits
+read and write of one pixel in one request          the read returns the old data
+two writes of one pixel in one request              lane 1 is applied after lane 0, so lane 1's data remain
+two reads of one pixel in one request               both return the same data, as two accesses of one macro
+two lanes on one macro                              a bank conflict, ``c`` as above
 two lanes missing the mask-line buffer in two quads a bank conflict, ``c_m = 2`` or more
-============================================== ==========================================================
+=================================================== =======================================================
 
 Ownership
 ~~~~~~~~~
@@ -136,20 +136,20 @@ Commands are accepted in order, start in order and complete in order: every comm
 
 After a reset both buffers are free, so the first command on each is usually a ``CLEAR`` or a ``REFILL``.
 
-``tl_cmd_ready`` is low while a core reset is applied, until the configuration has been fetched after it, while ``CTRL.ENABLE`` is 0 at the core side, while four commands are waiting to start or still running, and while the command at the input is a ``SPILL`` and four spills are in flight. A spill is in flight from its acceptance until its last B response.
+A command counts as running until its work is done (its last B response, or the hand-back of its buffer), so a command whose response only waits to be taken does not count. A freed buffer keeps its content. ``tl_cmd_ready`` is low while a core reset is applied, until the configuration has been fetched after it, while ``CTRL.ENABLE`` is 0 at the core side, while four commands are waiting to start or still running, and while the command at the input is a ``SPILL`` and four spills are in flight. A spill is in flight from its acceptance until its last B response.
 
 Commands on one tile
 ~~~~~~~~~~~~~~~~~~~~
 
-============================================== ==========================================================
-case                                           outcome
-============================================== ==========================================================
-``REFILL t`` accepted after ``SPILL t``        the refill reads no part of the slot before every write of the spill has its B response, so it returns exactly what that spill wrote, even if the spill waited for its buffer
-``SPILL t`` accepted after ``REFILL t``        the spill writes no part of the slot before the refill's last read beat has arrived
-two ``SPILL t`` in flight                      the younger writes nothing before the older has all its B responses, so the slot ends with the younger spill's record
+========================================================= =============================================================================================================================================================================
+case                                                      outcome
+========================================================= =============================================================================================================================================================================
+``REFILL t`` accepted after ``SPILL t``                   the refill reads no part of the slot before every write of the spill has its B response, so it returns exactly what that spill wrote, even if the spill waited for its buffer
+``SPILL t`` accepted after ``REFILL t``                   the spill writes no part of the slot before the refill's last read beat has arrived
+two ``SPILL t`` in flight                                 the younger writes nothing before the older has all its B responses, so the slot ends with the younger spill's record
 ``REFILL t`` behind ``SPILL t`` with ``tl_cmd_beats = 0`` the refill waits in the block, no length is needed
-two commands on one buffer                     they run in acceptance order
-============================================== ==========================================================
+two commands on one buffer                                they run in acceptance order
+========================================================= =============================================================================================================================================================================
 
 Throughput
 ~~~~~~~~~~
@@ -242,21 +242,21 @@ apb_pslverr      out   1
 
 Accesses take two cycles, with ``apb_pready`` high in the access phase, except while the APB logic is held in reset, when it is low. An address outside the map answers with ``apb_pslverr`` high, reads 0 and changes nothing. Writes to read-only fields are ignored.
 
-======= ============ ========= ======================================================= ============
-offset  register     access    fields                                                  reset
-======= ============ ========= ======================================================= ============
-0x000   ID           RO        31:0 block identifier                                   0x5052_5301
-0x004   CTRL         RW        0 ENABLE: the core side accepts commands                0
-0x008   BASE_LO      RW        31:12 slot region base, address bits 31:12; 11:0 read 0 0
-0x00C   BASE_HI      RW        7:0 address bits 39:32                                  0
-0x010   AXI_ATTR     RW        3:0 AWCACHE, 6:4 AWPROT, 11:8 ARCACHE, 14:12 ARPROT     0x0000_0303
-0x020   STATUS       RO        1:0 owned by the blend port, 3:2 owned by an engine,    0
-                               4 commands pending, 5 configuration loaded
-0x024   ERROR        RW1C      0 AXI write error, 1 AXI read error, 2 format error,    0
-                               3 bad command
-0x028   ERR_TILE     RO        15:0 tile of the latest error, 17:16 its op             0
-0x02C   DONE_COUNT   RO        15:0 responses sent, wrapping                           0
-======= ============ ========= ======================================================= ============
+======= ============ ====== ======================================================== ===========
+offset  register     access fields                                                   reset
+======= ============ ====== ======================================================== ===========
+0x000   ID           RO     31:0 block identifier                                    0x5052_5301
+0x004   CTRL         RW     0 ENABLE: the core side accepts commands                 0
+0x008   BASE_LO      RW     31:12 slot region base, address bits 31:12; 11:0 read 0  0
+0x00C   BASE_HI      RW     7:0 address bits 39:32                                   0
+0x010   AXI_ATTR     RW     3:0 AWCACHE, 6:4 AWPROT, 11:8 ARCACHE, 14:12 ARPROT      0x0000_0303
+0x020   STATUS       RO     1:0 owned by the blend port, 3:2 owned by an engine,     0
+                            4 commands pending, 5 configuration loaded
+0x024   ERROR        RW1C   0 AXI write error, 1 AXI read error, 2 format error,     0
+                            3 bad command
+0x028   ERR_TILE     RO     15:0 tile of the latest error, 17:16 its op              0
+0x02C   DONE_COUNT   RO     15:0 responses sent since the last core reset, wrapping  0
+======= ============ ====== ======================================================== ===========
 
 Configuration and status crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -46,9 +46,9 @@ Tile buffer
 
 ``prs_tile_buf`` holds buffer ``b`` as color macros ``u_color_b_p`` (``p`` 0 to 3) and mask macro ``u_mask_b``. Each macro's inputs come from the one interface that addresses its buffer in that cycle. Ownership makes the interfaces exclusive, and the priority is spill read, refill write, clear write, blend.
 
-====================================== ===== ===================================================================
-signal                                 dir   meaning
-====================================== ===== ===================================================================
+======================================= ===== ===================================================================
+signal                                  dir   meaning
+======================================= ===== ===================================================================
 bl_ce[3:0], bl_we[3:0], bl_buf[3:0]     in    blend access of position ``p``: enable, write, buffer
 bl_addr[31:0], bl_wdata[511:0]          in    quad address and write color of position ``p``
 bl_mce, bl_mwe, bl_mbuf, bl_maddr[7:0]  in    blend access of the mask macro
@@ -61,7 +61,7 @@ sp_q_color[511:0], sp_q_mask[31:0]      out   its four pixel colors (position ``
 rf_wr_valid, rf_wr_buf, rf_wr_addr[7:0] in    refill write of one quad into all five macros
 rf_wr_color[511:0], rf_wr_mask[31:0]    in    its colors and mask word
 cl_wr_valid, cl_wr_buf, cl_wr_addr[7:0] in    clear write of one quad (all zero)
-====================================== ===== ===================================================================
+======================================= ===== ===================================================================
 
 The arbiter drives ``bl_*`` straight from its cycle-1 decision, so the macro captures them at edge 2, and takes ``bl_rdata`` into its output flops at edge 3. A spill read driven from a flop in cycle ``n`` appears on ``sp_q_*`` in cycle ``n+2``.
 
@@ -106,35 +106,35 @@ AXI manager
 
 After it reports a header AW, the AXI manager waits two cycles before it forms the next spill's first burst, so that ``wr_aw_enable`` already belongs to the new spill. The write side takes the slot address when a spill starts and forms bursts from the beat stream: data bursts of up to four beats ending at 128-byte boundaries, issued when four beats are held or the data ends, at ``slot + 64 + 32*k``, then the header burst at ``slot``.
 
-================================ ===== =========================================================================
-signal                           from  meaning
-================================ ===== =========================================================================
-wr_start, wr_slot[39:0]          seq   a spill starts, with its slot address
-wr_attr[6:0]                     seq   ``{AWPROT, AWCACHE}`` for the spill
-wr_aw_enable                     seq   the spill may issue write addresses (holds on one tile)
-aw_fire, aw_header, aw_len[7:0]  axi   a write address was sent, whether it was the header, its length less one
-b_fire, b_err                    axi   a B response, and whether it was SLVERR or DECERR
-rd_valid, rd_ready               seq   a read burst request
-rd_addr[39:0], rd_len[7:0]       seq   its byte address and beats less one
-rd_attr[6:0]                     seq   ``{ARPROT, ARCACHE}``
-rb_valid, rb_ready, rb_data      axi   R beats in order to the unpacker
-r_fire, r_err                    axi   an R beat was taken, and whether it carried an error
-================================ ===== =========================================================================
+=============================== ==== ========================================================================
+signal                          from meaning
+=============================== ==== ========================================================================
+wr_start, wr_slot[39:0]         seq  a spill starts, with its slot address
+wr_attr[6:0]                    seq  ``{AWPROT, AWCACHE}`` for the spill
+wr_aw_enable                    seq  the spill may issue write addresses (holds on one tile)
+aw_fire, aw_header, aw_len[7:0] axi  a write address was sent, whether it was the header, its length less one
+b_fire, b_err                   axi  a B response, and whether it was SLVERR or DECERR
+rd_valid, rd_ready              seq  a read burst request
+rd_addr[39:0], rd_len[7:0]      seq  its byte address and beats less one
+rd_attr[6:0]                    seq  ``{ARPROT, ARCACHE}``
+rb_valid, rb_ready, rb_data     axi  R beats in order to the unpacker
+r_fire, r_err                   axi  an R beat was taken, and whether it carried an error
+=============================== ==== ========================================================================
 
 Refill path
 -----------
 
-================================ ===== =========================================================================
-signal                           from  meaning
-================================ ===== =========================================================================
-rf_start, rf_buf                 seq   a refill starts, into buffer ``rf_buf``
-rf_abort                         seq   the refill ended in an error: discard every further beat until ``rf_start``
-hdr_valid, hdr_beats[9:0]        unpack the header has arrived and gives this record length in beats
-urec_valid, urec_ready           unpack one record to the decompressor
+================================== ====== ===========================================================================
+signal                             from   meaning
+================================== ====== ===========================================================================
+rf_start, rf_buf                   seq    a refill starts, into buffer ``rf_buf``
+rf_abort                           seq    the refill ended in an error: discard every further beat until ``rf_start``
+hdr_valid, hdr_beats[9:0]          unpack the header has arrived and gives this record length in beats
+urec_valid, urec_ready             unpack one record to the decompressor
 urec_class[1:0], urec_words[543:0] unpack class and words, word 0 the mask word
-urec_last                        unpack last record of the tile
-rf_done                          decomp the last quad has been written
-================================ ===== =========================================================================
+urec_last                          unpack last record of the tile
+rf_done                            decomp the last quad has been written
+================================== ====== ===========================================================================
 
 The decompressor counts steps from ``rf_start`` and writes record ``i`` to quad ``bitrev8(i)`` through ``rf_wr_*``. ``hdr_valid`` is a level from the length sum until the next ``rf_start`` or ``rf_abort``. The decompressor does not see ``rf_abort``, so a record handed over in the abort cycle can still be written up to two cycles later, and the sequencer frees the buffer no earlier than eight cycles after ``rf_abort``.
 
@@ -143,16 +143,16 @@ Sequencer
 
 ``prs_seq`` takes the ``tl_*`` ports, the configuration (``cfg_loaded``, ``cfg_enable``, ``cfg_base[39:12]``, ``cfg_attr[14:0]`` in the layout of ``AXI_ATTR``), and drives the clear writes ``cl_wr_*`` itself. It holds the command queue (four entries), the in-flight spill table (four entries), the ownership of both buffers and the response order. It reports to the APB side:
 
-================================ =====================================================================
-signal                           meaning
-================================ =====================================================================
-st_own_blend[1:0]                ``STATUS`` bits 1:0
-st_own_engine[1:0]               ``STATUS`` bits 3:2
-st_pending                       ``STATUS`` bit 4
-ev_err_valid, ev_err_bits[3:0]   an error event, with the ``ERROR`` bits that it sets
+================================= =====================================================================
+signal                            meaning
+================================= =====================================================================
+st_own_blend[1:0]                 ``STATUS`` bits 1:0
+st_own_engine[1:0]                ``STATUS`` bits 3:2
+st_pending                        ``STATUS`` bit 4
+ev_err_valid, ev_err_bits[3:0]    an error event, with the ``ERROR`` bits that it sets
 ev_err_tile[15:0], ev_err_op[1:0] its command
-ev_done                          a response was sent
-================================ =====================================================================
+ev_done                           a response was sent
+================================= =====================================================================
 
 Table rules: an entry is written when a ``SPILL`` is accepted and freed by the B that brings its burst count to zero after its header burst was sent. A ``REFILL`` records the valid entries at its acceptance as older, and its read requests wait while any older entry has its tile. A freed entry's older bit is cleared in every refill. A spill's first write address waits while an older entry has its tile or an older refill of its tile has reads outstanding.
 

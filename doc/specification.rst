@@ -45,21 +45,25 @@ A buffer has one owner at a time: the blend port, the spill engine, the refill e
 Units and size
 --------------
 
-============== ================ ==================================================================
-module         planned cells    contents
-============== ================ ==================================================================
-prs_bank_arb   7,000            blend port registers, conflict count, write registers, mask-line buffer
-prs_tile_buf   5,000            macro input select, blend read select, 544-bit spill read register
-prs_comp       10,000           60 channel delta checks, equality trees, class decision, record encoder
-prs_pack       7,000            record FIFO, 32-bit word rotator into beats, 512-bit header
-prs_unpack     7,000            header, length sum, six-beat queue, word rotator back into records
-prs_decomp     7,000            record expansion, refill write register
-prs_seq        2,000            command queue, in-flight table, walk and burst counters, responses
-prs_axi_mgr    5,000            burst former, write beat FIFO, read beat buffer, port registers
-prs_apb_regs   2,000            registers, two handshakes
-============== ================ ==================================================================
+============== ========= =========== ===================================================================
+module         planned   synthesis   contents
+============== ========= =========== ===================================================================
+prs_bank_arb   7,000     14,026      blend port registers, conflict count, write registers, mask-line buffer
+prs_tile_buf   5,000     5,199       macro input select, blend read select, 544-bit spill read register
+prs_comp       10,000    9,894       60 channel delta checks, equality trees, class decision, record encoder
+prs_pack       7,000     13,696      record FIFO, 32-bit word rotator into beats, 512-bit header
+prs_unpack     7,000     16,859      header, length sum, six-beat queue, word rotator back into records
+prs_decomp     7,000     5,375       record expansion, refill write register
+prs_seq        2,000     3,711       command queue, in-flight table, walk and burst counters, responses
+prs_axi_mgr    5,000     7,218       burst former, write beat FIFO, read beat buffer, port registers
+prs_apb_regs   2,000     1,438       registers, two handshakes
+total          about     77,671      with the wrappers and reset synchronizers
+               50,000
+============== ========= =========== ===================================================================
 
-``LANES`` sets the compressor and decompressor width, from two to four pixels a cycle. The throughput targets hold only at four, so the block is built with ``LANES = 4``. The cell count of the first full synthesis is recorded in the run records, and it corrects this table where it differs.
+The synthesis column is the first synthesis of the current RTL (run r02). The block is about 78,000 cells rather than 50,000, and this count replaces the planned size. Most of the difference is in the arbiter, the packer and the unpacker. The kit has no multiplexer cell, so every wide select is built from AND-OR cells, and the rotators and FIFOs that the throughput needs are wider than the plan allowed for.
+
+``LANES`` sets the compressor and decompressor width, from two to four pixels a cycle. The throughput targets hold only at four, so the block is built with ``LANES = 4``. Two lanes would save about 2,000 cells in the compressor and decompressor, which does not bring the block near 50,000 either.
 
 Blend port pipeline
 -------------------
@@ -133,7 +137,7 @@ The approved technology is built from the installed ASAP7 platform into run-time
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle whose core gives 52% utilization, counted as the standard-cell area of the synthesized netlist plus the macro area, over the core area. With about 7,600 um2 of cells and 11,938 um2 of macros the core is about 238 x 158 um. The outline is fixed at RTL freeze.
+The outline is a 3:2 rectangle whose core gives 52% utilization, counted as the standard-cell area of the synthesized netlist plus the macro area, over the core area. With 11,054 um2 of cells after scan replacement and 11,938 um2 of macros, the core is 258.5 x 170.9 um and the die 262.845 x 175.23 um (run r02). The outline is fixed at RTL freeze.
 
 - The ten macros stand in one row along the north edge, where there are no ports, unrotated.
 - They are grouped by position. The color macro of buffer 0 (mirrored, pins east) and that of buffer 1 (pins west) face one shared channel, for each position. The two mask macros are stacked in one 84 um column with their pins on one channel. Pairs stand back to back.

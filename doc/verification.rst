@@ -104,7 +104,7 @@ figure                        ends                                              
 Readings of the interface
 -------------------------
 
-These details are open in the interface note. The bench takes the reading below and keeps a bound where it cannot know more.
+The bench takes the readings below, which the interface note now states, and keeps a bound where it cannot know more.
 
 - Every lane of a request looks up the mask lines as they stand at acceptance, and the misses are allocated afterwards.
 - After a conflicting request starts, one further request may be accepted in the next cycle. A request may be accepted while the one before it waits, but never while two wait.

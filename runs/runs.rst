@@ -1,0 +1,13 @@
+Runs
+====
+
+One row a run. Slack is at the slow corner in ps, from the stage given. Area is the standard-cell area without macros, taps and fill.
+
+===== ====================== ============ ========= ========== ======== ========== ===== =========== ========== ==========================
+run   commit                 stage        WNS (ps)  TNS (ps)   hold     overflow   DRC   cells       area (um2) record
+===== ====================== ============ ========= ========== ======== ========== ===== =========== ========== ==========================
+r01   before ``84be0ee``     placement    +4.35     0          not run  not run    none  89,121      11,852     ``r01_first_synthesis.rst``
+r02   ``eebc591``            placement    +43.26    0          not run  not run    none  77,671      12,421     ``r02_trial_placement.rst``
+===== ====================== ============ ========= ========== ======== ========== ===== =========== ========== ==========================
+
+Cells are counted at synthesis. Hold is not judged before the clock tree, global routing was not run, and no DRC deck was run on either.

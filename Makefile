@@ -1,0 +1,158 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := place
+
+PROJECT_DIR := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tech/tech.mk
+include scripts/checks.mk
+
+# ORFS
+WORK_HOME := $(PROJECT_DIR)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/basilisk_prs/base
+LOGS := $(WORK_HOME)/logs/asap7/basilisk_prs/base
+REPORTS := $(WORK_HOME)/reports/asap7/basilisk_prs/base
+STAMPS := $(WORK_HOME)/stamps
+HANDOFF := $(PROJECT_DIR)/build/handoff
+CONFIG := $(PROJECT_DIR)/flow/config.mk
+
+# The platform's config.mk assigns DONT_USE_CELLS outright, so the list
+# must come from the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS_ARGS := DESIGN_CONFIG=$(CONFIG) WORK_HOME=$(WORK_HOME) DONT_USE_CELLS='$(DONT_USE)' \
+  $(if $(PLATFORM_DIR),PLATFORM_DIR=$(PLATFORM_DIR))
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
+
+SIGNOFF_CONFIG := signoff/basilisk_prs.toml
+
+.PHONY: synth floorplan place cts route final views signoff model vectors ci \
+  check-floorplan check-floorplan-selftest
+
+# STAGE STAMPS
+# A stage reruns only when the hash of its inputs changes: the files that it
+# reads, its own sections of config.mk, the ORFS arguments and the stamp of the
+# stage before it. The build folder outlives checkouts, so file dates mean
+# nothing here.
+config_sections = awk -v keep='|$(strip $(1))|' 'BEGIN { part = "TOP" } /^\# [A-Z ]+$$/ { part = substr($$0, 3) } index(keep, "|" part "|")' $(CONFIG)
+
+# $(1) stage, $(2) result, $(3) input files, $(4) config sections, $(5) stage before, $(6) commands
+define staged
+	@mkdir -p $(STAMPS)
+	@hash=$$( { cat $(3) /dev/null; $(call config_sections,$(4)); echo "$(ORFS_ARGS)"; \
+	  $(if $(5),cat $(STAMPS)/$(5).sha;) } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(2) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1).sha 2>/dev/null)" ]; then \
+	  echo "$(1): up to date ($${hash:0:12})"; \
+	else \
+	  rm -f $(STAMPS)/$(1).sha; \
+	  start=$$(date +%s); \
+	  ( $(6) ) || { echo "$(1): failed"; exit 1; }; \
+	  echo "$$hash" > $(STAMPS)/$(1).sha; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+# FLOW STAGES
+synth: $(if $(PLATFORM_DIR),,tech)
+	$(call staged,synth,$(RESULTS)/1_synth.odb,$(sort $(wildcard rtl/*.sv)) $(wildcard constraints/*.sdc) \
+	  $(wildcard build/tech/approved_cells.txt) $(wildcard build/tech/asap7_approved/config.mk), \
+	  TOP|DESIGN|MACROS|CORNERS|SYNTHESIS,, \
+	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+# The scan swap rebuilds every flop, and OpenSTA then drops the rebuilt flops
+# from the exceptions that named them and writes those exceptions without
+# their objects. The floorplan's SDC is therefore the project's own file as
+# synthesis read it, whose patterns find the rebuilt flops by name.
+floorplan: synth
+	$(call staged,floorplan,$(RESULTS)/2_floorplan.odb,flow/floorplan.py flow/scan_replace.tcl flow/pdn.tcl, \
+	  FLOORPLAN,synth, \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/floorplan.py RUN_LOG_NAME_STEM=2_0_plan && \
+	  $(ORFS) do-2_1_floorplan && \
+	  cp $(RESULTS)/1_2_yosys.sdc $(RESULTS)/2_1_floorplan.sdc && \
+	  $(ORFS) do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+
+# The stock metrics take about five minutes a placement step at this size.
+# The placement check reports the slack instead.
+place: floorplan
+	$(call staged,place,$(RESULTS)/3_place.odb,flow/scan_stitch.tcl flow/place_post.tcl flow/check_place.tcl, \
+	  PLACEMENT,floorplan, \
+	  $(ORFS) do-place SKIP_REPORT_METRICS=1 && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check)
+
+cts: place
+	$(call staged,cts,$(RESULTS)/4_cts.odb,flow/cts_pre.tcl flow/cts_post.tcl, \
+	  CLOCK TREE,place, \
+	  $(ORFS) do-cts)
+
+route: cts
+	$(call staged,route,$(RESULTS)/5_route.odb,,ROUTING,cts, \
+	  $(ORFS) do-route)
+
+final: route
+	$(call staged,final,$(RESULTS)/6_final.gds,flow/final_pre.tcl,FINISHING,route, \
+	  $(ORFS) do-finish do-gds)
+
+# HAND-OFF VIEWS
+# Each corner's abstract and Liberty are written in a session of their own,
+# because a session with both corners gives the fast view the slow clock to
+# output.
+views: final
+	$(call staged,views,$(HANDOFF)/basilisk_prs.lef,flow/views.tcl,FINISHING,final, \
+	  rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) && \
+	  for corner in slow fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	      CORNERS=$$corner HANDOFF_DIR=$(HANDOFF) || exit 1; \
+	  done && \
+	  cp $(RESULTS)/6_final.gds $(HANDOFF)/basilisk_prs.gds && \
+	  cp $(RESULTS)/6_final.v $(HANDOFF)/basilisk_prs.v && \
+	  cp $(RESULTS)/6_final.spef $(HANDOFF)/basilisk_prs.spef && \
+	  cp $(RESULTS)/6_final.sdc $(HANDOFF)/basilisk_prs.sdc)
+
+# SIGN-OFF
+signoff: final
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory check-cells
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory checks
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan \
+	  $(if $(CHECK_ODB),CHECK_ODB=$(CHECK_ODB))
+
+# The check must reject a flow whose signal layers reach M8 and a blend-port
+# pin moved to the south edge, so this target passes only when both fail,
+# each on its own item.
+SELFTEST := $(WORK_HOME)/selftest
+check-floorplan-selftest: place
+	@mkdir -p $(SELFTEST)
+	@printf '%s\n' 'read_db $(RESULTS)/3_place.odb' \
+	  'place_pin -pin_name bp_req_valid -layer M5 -location {20 0} -pin_size {0.024 0.2} -force_to_die_boundary' \
+	  'write_db $(SELFTEST)/moved_pin.odb' > $(SELFTEST)/move_pin.tcl
+	@openroad -no_init -no_splash -exit $(SELFTEST)/move_pin.tcl > $(SELFTEST)/move_pin.log
+	@for case in "routing layers:MAX_ROUTING_LAYER=M8" "pin sides:CHECK_ODB=$(SELFTEST)/moved_pin.odb"; do \
+	  item=$${case%%:*}; setting=$${case#*:}; \
+	  if $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=selftest \
+	      $$setting > $(SELFTEST)/check.log 2>&1; then \
+	    echo "check_floorplan.py passed a bad input ($$setting)"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$item:" $(SELFTEST)/check.log || { echo "no '$$item' failure for $$setting"; exit 1; }; \
+	  grep "^FAIL" $(SELFTEST)/check.log; \
+	done
+	@echo "check_floorplan.py rejects both bad inputs"
+
+# MODEL AND VECTORS
+model:
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
+	model/murphi/run.sh
+
+vectors:
+	python3 model/gen_cases.py
+
+# CI
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(MAKE) --no-print-directory place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan-selftest

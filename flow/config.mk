@@ -1,0 +1,68 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+PLAN_DIR := $(WORK_HOME)/plan
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+
+# DESIGN
+export DESIGN_NAME = basilisk_prs
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(PROJECT_DIR)/build/tech/asap7_approved
+export NUM_CORES = 4
+
+export FUNC_SDC ?= $(PROJECT_DIR)/constraints/basilisk_prs.sdc
+export SDC_FILE = $(FUNC_SDC)
+
+# MACROS
+MACRO_NAMES = fakeram_256x128 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/lib/NLDM/$(m).lib)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# CORNERS
+# The macros have a typical view only, so it stands in at both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_REPEATABLE_BUILD = 1
+
+# FLOORPLAN
+# floorplan.py sizes the outline from the synthesized netlist and writes
+# the die, macro, pin and band commands into the plan folder.
+-include $(PLAN_DIR)/outline.mk
+export FOOTPRINT_TCL = $(PLAN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.58
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
+
+# CLOCK TREE
+# Timing repair after the tree runs in the hook, once the SDC has been read
+# again with the built tree, so that port budgets count from the real latency.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export OR_SEED = 7
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

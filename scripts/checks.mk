@@ -1,0 +1,155 @@
+# PROJECT CHECKS
+# Each script takes the latest stage of the flow unless CHECKS_ODB names a
+# database. Each selftest plants one fault in a copy and passes only when its
+# check fails on that copy.
+CHECKS_BUILD := build/s1
+CHECKS_RESULTS := build/flow/results/asap7/basilisk_prs/base
+CHECKS_ODB ?=
+CHECKS_OPENROAD_PYTHON := openroad -python -no_init -no_splash -exit
+
+.PHONY: checks checks-selftest fourstate-sim fourstate-sim-selftest scan-shift-sim scan-shift-sim-selftest \
+  check-bands check-bands-selftest check-clock check-clock-selftest
+
+checks: fourstate-sim scan-shift-sim check-bands check-clock
+
+checks-selftest: fourstate-sim-selftest scan-shift-sim-selftest check-bands-selftest check-clock-selftest
+
+# FOUR-STATE SIMULATION
+# Reads rtl/*.sv, tests/fourstate/prs_fourstate_tb.sv, tb/models/ICGx2_ASAP7_75t_L.sv
+# and the kit's fakeram_256x128.v and fakeram7_256x32.v.
+fourstate-sim:
+	python3 scripts/fourstate_sim.py --build $(CHECKS_BUILD)/fourstate
+
+# The planted copy of prs_axi_mgr.sv has no reset on m_axi_awvalid.
+FOURSTATE_FAULT := $(CHECKS_BUILD)/fourstate_fault
+fourstate-sim-selftest:
+	@mkdir -p $(FOURSTATE_FAULT)
+	sed '/^ *if (reset) begin$$/{n;/^ *m_axi_awvalid <= 1.b0;$$/d}' rtl/prs_axi_mgr.sv > $(FOURSTATE_FAULT)/prs_axi_mgr.sv
+	test "$$(diff rtl/prs_axi_mgr.sv $(FOURSTATE_FAULT)/prs_axi_mgr.sv | grep -c '^<')" = 1
+	@status=0; python3 scripts/fourstate_sim.py --build $(FOURSTATE_FAULT)/run \
+	  --replace $(FOURSTATE_FAULT)/prs_axi_mgr.sv > $(FOURSTATE_FAULT)/check.log 2>&1 || status=$$?; \
+	cat $(FOURSTATE_FAULT)/check.log; \
+	if [ $$status -ne 1 ]; then echo "fourstate-sim-selftest: exit status $$status, not 1"; exit 1; fi; \
+	grep -q '^UNKNOWN m_axi_awvalid ' $(FOURSTATE_FAULT)/check.log || \
+	  { echo "fourstate-sim-selftest: m_axi_awvalid was not reported"; exit 1; }
+	@echo "fourstate-sim-selftest: the missing reset of m_axi_awvalid was found"
+
+# SCAN SHIFT SIMULATION
+# Reads the scanned database (3_place.odb or later), the kit's typical Liberty
+# for the cell models and its fakeram models.
+scan-shift-sim:
+	python3 scripts/scan_shift_sim.py --build $(CHECKS_BUILD)/scan $(if $(CHECKS_ODB),--odb $(CHECKS_ODB))
+
+# One copy of the netlist has the scan input of one flop cut, the other the
+# scan enable of one flop left open. The chain trace sees the first, only the
+# simulation sees the second.
+SCAN_FAULT := $(CHECKS_BUILD)/scan_fault
+SCAN_FAULT_ODB ?= $(CHECKS_RESULTS)/3_place.odb
+scan-shift-sim-selftest:
+	@mkdir -p $(SCAN_FAULT)
+	printf 'read_db %s\nwrite_verilog %s\n' $(SCAN_FAULT_ODB) $(SCAN_FAULT)/netlist.v > $(SCAN_FAULT)/write.tcl
+	openroad -no_init -no_splash -exit -threads 1 $(SCAN_FAULT)/write.tcl > $(SCAN_FAULT)/write.log
+	awk '/\.SI\(/ && ++count == 5000 { sub(/\.SI\([^)]*\)/, ".SI()") } 1' $(SCAN_FAULT)/netlist.v > $(SCAN_FAULT)/cut.v
+	awk '/^ *SDFH/ { flop = 1 } flop && /\.SE\(scan_en\)/ && ++count == 9000 { sub(/\.SE\(scan_en\)/, ".SE()") } \
+	  /;$$/ { flop = 0 } 1' $(SCAN_FAULT)/netlist.v > $(SCAN_FAULT)/enable.v
+	@for case in cut enable; do \
+	  test "$$(diff $(SCAN_FAULT)/netlist.v $(SCAN_FAULT)/$$case.v | grep -c '^<')" = 1 || \
+	    { echo "scan-shift-sim-selftest: $$case.v does not differ in one line"; exit 1; }; \
+	  status=0; python3 scripts/scan_shift_sim.py --build $(SCAN_FAULT)/$$case --netlist $(SCAN_FAULT)/$$case.v \
+	    > $(SCAN_FAULT)/$$case.log 2>&1 || status=$$?; \
+	  grep -E '^(FAIL|SCAN)' $(SCAN_FAULT)/$$case.log || true; \
+	  if [ $$status -ne 1 ]; then echo "scan-shift-sim-selftest: $$case gave exit status $$status, not 1"; exit 1; fi; \
+	done
+	@grep -q '^FAIL chain .*netlist: .*breaks' $(SCAN_FAULT)/cut.log || \
+	  { echo "scan-shift-sim-selftest: the cut chain was not reported"; exit 1; }
+	@grep '^FAIL chain ' $(SCAN_FAULT)/enable.log | grep -v -q 'netlist:' || \
+	  { echo "scan-shift-sim-selftest: the open scan enable was not found by simulation"; exit 1; }
+	@echo "scan-shift-sim-selftest: both faults were found"
+
+# M7 BANDS
+# Reads the footprint script build/flow/plan/floorplan.tcl, where
+# flow/floorplan.py writes the bands, and the placed or routed database.
+check-bands:
+	$(CHECKS_OPENROAD_PYTHON) scripts/check_bands.py $(if $(CHECKS_ODB),--odb $(CHECKS_ODB))
+
+# A routed M7 wire goes into band 1 and a supply strap into band 3.
+BANDS_FAULT := $(CHECKS_BUILD)/bands_fault
+BANDS_FAULT_ODB ?= $(CHECKS_RESULTS)/3_place.odb
+define BANDS_PLANT_TCL
+read_db $(BANDS_FAULT_ODB)
+set block [ord::get_db_block]
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set bands {}
+foreach obstruction [$$block getObstructions] {
+  set box [$$obstruction getBBox]
+  if { [$$box getTechLayer] == $$m7 } {
+    lappend bands [list [$$box xMin] [$$box xMax] [$$box yMax]]
+  }
+}
+set bands [lsort -integer -index 0 $$bands]
+
+lassign [lindex $$bands 1] left right top
+set x [expr { ($$left + $$right) / 2 }]
+set wire [odb::dbWire_create [odb::dbNet_create $$block planted_wire]]
+set encoder [odb::dbWireEncoder]
+$$encoder begin $$wire
+$$encoder newPath $$m7 ROUTED
+$$encoder addPoint $$x [expr { $$top / 4 }]
+$$encoder addPoint $$x [expr { $$top / 2 }]
+$$encoder end
+
+lassign [lindex $$bands 3] left right top
+set net [odb::dbNet_create $$block planted_strap]
+$$net setSpecial
+set strap [odb::dbSWire_create $$net ROUTED]
+odb::dbSBox_create $$strap $$m7 [expr { $$left + 1000 }] 0 [expr { $$left + 1544 }] $$top STRIPE
+write_db $(BANDS_FAULT)/planted.odb
+endef
+
+$(BANDS_FAULT):
+	mkdir -p $@
+
+check-bands-selftest: | $(BANDS_FAULT)
+	$(file >$(BANDS_FAULT)/plant.tcl,$(BANDS_PLANT_TCL))
+	openroad -no_init -no_splash -exit -threads 1 $(BANDS_FAULT)/plant.tcl > $(BANDS_FAULT)/plant.log
+	@status=0; $(CHECKS_OPENROAD_PYTHON) scripts/check_bands.py --odb $(BANDS_FAULT)/planted.odb \
+	  > $(BANDS_FAULT)/check.log 2>&1 || status=$$?; \
+	cat $(BANDS_FAULT)/check.log; \
+	if [ $$status -ne 1 ]; then echo "check-bands-selftest: exit status $$status, not 1"; exit 1; fi; \
+	grep -q '^    wire planted_wire ' $(BANDS_FAULT)/check.log && grep -q '^    strap planted_strap ' $(BANDS_FAULT)/check.log || \
+	  { echo "check-bands-selftest: a planted shape was not reported"; exit 1; }
+	@echo "check-bands-selftest: both planted shapes were found"
+
+# CLOCK INSERTION, SKEW AND UTILIZATION
+# Reads the final database, signoff's build/signoff/basilisk_prs/parasitics/CORNER.spef
+# (estimated from placement when there are none), constraints/basilisk_prs.sdc
+# and the kit's Liberty at SS, FF and TT.
+check-clock:
+	python3 scripts/check_clock.py --build $(CHECKS_BUILD)/clock $(if $(CHECKS_ODB),--odb $(CHECKS_ODB))
+
+# The session reports of a real run are judged again with an unparsed line
+# added, and with one blend-port register moved 10 ns later at SS.
+CLOCK_FAULT := $(CHECKS_BUILD)/clock_fault
+check-clock-selftest:
+	@mkdir -p $(CLOCK_FAULT)/unparsed $(CLOCK_FAULT)/skew
+	@status=0; python3 scripts/check_clock.py --build $(CLOCK_FAULT)/run $(if $(CHECKS_ODB),--odb $(CHECKS_ODB)) \
+	  > $(CLOCK_FAULT)/run.log 2>&1 || status=$$?; \
+	if [ $$status -gt 1 ]; then cat $(CLOCK_FAULT)/run.log; exit 1; fi
+	cp $(CLOCK_FAULT)/run/*.report $(CLOCK_FAULT)/unparsed/
+	cp $(CLOCK_FAULT)/run/*.report $(CLOCK_FAULT)/skew/
+	echo "REG skew report line" >> $(CLOCK_FAULT)/unparsed/SS.report
+	register=$$(awk 'FNR == NR && $$1 == "REG" { clocked[$$2] = 1; next } \
+	  $$1 == "PORT" && $$2 == "bp_" && ($$3 in clocked) { print $$3; exit }' \
+	  $(CLOCK_FAULT)/run/SS.report $(CLOCK_FAULT)/run/SS.report); \
+	test -n "$$register"; \
+	register="$$register" awk '$$1 == "REG" && $$2 == ENVIRON["register"] && $$3 == "clk" { $$4 += 10000; $$5 += 10000 } 1' \
+	  $(CLOCK_FAULT)/run/SS.report > $(CLOCK_FAULT)/skew/SS.report
+	@for case in unparsed skew; do \
+	  status=0; python3 scripts/check_clock.py --reports $(CLOCK_FAULT)/$$case > $(CLOCK_FAULT)/$$case.log 2>&1 || status=$$?; \
+	  grep -E '^(FAIL|CLOCK|check_clock)' $(CLOCK_FAULT)/$$case.log || true; \
+	  if [ $$status -eq 0 ]; then echo "check-clock-selftest: $$case passed"; exit 1; fi; \
+	done
+	@grep -q 'unparsed line' $(CLOCK_FAULT)/unparsed.log || { echo "check-clock-selftest: no unparsed line"; exit 1; }
+	@awk '/^FAIL SS: bp_\* registers up to / && $$7 > 9000 { found = 1 } END { exit !found }' $(CLOCK_FAULT)/skew.log || \
+	  { echo "check-clock-selftest: the late register was not reported"; exit 1; }
+	@echo "check-clock-selftest: the unparsed line and the late register were found"

@@ -153,6 +153,9 @@ module prs_fourstate_tb;
 
   // CONTROL OUTPUT CHECKS
   // Outputs come from flops, so they are sampled in the middle of the cycle.
+  // A payload is judged only while its valid is not low, because the
+  // interface leaves it undefined otherwise (AXI addresses, lengths and
+  // attributes, the tiler response fields and the read data).
   always @(negedge clk) begin
     if (core_armed) begin
       core_checks++;
@@ -161,27 +164,30 @@ module prs_fourstate_tb;
       watch(2, "bp_buf_owned", ^bp_buf_owned === 1'bx);
       watch(3, "tl_cmd_ready", ^tl_cmd_ready === 1'bx);
       watch(4, "tl_rsp_valid", ^tl_rsp_valid === 1'bx);
-      watch(5, "tl_rsp_op", ^tl_rsp_op === 1'bx);
-      watch(6, "tl_rsp_tile", ^tl_rsp_tile === 1'bx);
-      watch(7, "tl_rsp_buf", ^tl_rsp_buf === 1'bx);
-      watch(8, "tl_rsp_status", ^tl_rsp_status === 1'bx);
-      watch(9, "tl_rsp_beats", ^tl_rsp_beats === 1'bx);
+      watch(5, "tl_rsp_op", tl_rsp_valid !== 1'b0 && ^tl_rsp_op === 1'bx);
+      watch(6, "tl_rsp_tile", tl_rsp_valid !== 1'b0 && ^tl_rsp_tile === 1'bx);
+      watch(7, "tl_rsp_buf", tl_rsp_valid !== 1'b0 && ^tl_rsp_buf === 1'bx);
+      watch(8, "tl_rsp_status", tl_rsp_valid !== 1'b0 && ^tl_rsp_status === 1'bx);
+      watch(9, "tl_rsp_beats", tl_rsp_valid !== 1'b0 && ^tl_rsp_beats === 1'bx);
       watch(10, "m_axi_awvalid", ^m_axi_awvalid === 1'bx);
-      watch(11, "m_axi_awaddr", ^m_axi_awaddr === 1'bx);
-      watch(12, "m_axi_awlen", ^m_axi_awlen === 1'bx);
-      watch(13, "m_axi_awcache", ^m_axi_awcache === 1'bx);
-      watch(14, "m_axi_awprot", ^m_axi_awprot === 1'bx);
+      watch(11, "m_axi_awaddr", m_axi_awvalid !== 1'b0 && ^m_axi_awaddr === 1'bx);
+      watch(12, "m_axi_awlen", m_axi_awvalid !== 1'b0 && ^m_axi_awlen === 1'bx);
+      watch(13, "m_axi_awcache", m_axi_awvalid !== 1'b0 && ^m_axi_awcache === 1'bx);
+      watch(14, "m_axi_awprot", m_axi_awvalid !== 1'b0 && ^m_axi_awprot === 1'bx);
       watch(15, "m_axi_wvalid", ^m_axi_wvalid === 1'bx);
-      watch(16, "m_axi_wstrb", ^m_axi_wstrb === 1'bx);
-      watch(17, "m_axi_wlast", ^m_axi_wlast === 1'bx);
+      watch(16, "m_axi_wstrb", m_axi_wvalid !== 1'b0 && ^m_axi_wstrb === 1'bx);
+      watch(17, "m_axi_wlast", m_axi_wvalid !== 1'b0 && ^m_axi_wlast === 1'bx);
       watch(18, "m_axi_bready", ^m_axi_bready === 1'bx);
       watch(19, "m_axi_arvalid", ^m_axi_arvalid === 1'bx);
-      watch(20, "m_axi_araddr", ^m_axi_araddr === 1'bx);
-      watch(21, "m_axi_arlen", ^m_axi_arlen === 1'bx);
-      watch(22, "m_axi_arcache", ^m_axi_arcache === 1'bx);
-      watch(23, "m_axi_arprot", ^m_axi_arprot === 1'bx);
+      watch(20, "m_axi_araddr", m_axi_arvalid !== 1'b0 && ^m_axi_araddr === 1'bx);
+      watch(21, "m_axi_arlen", m_axi_arvalid !== 1'b0 && ^m_axi_arlen === 1'bx);
+      watch(22, "m_axi_arcache", m_axi_arvalid !== 1'b0 && ^m_axi_arcache === 1'bx);
+      watch(23, "m_axi_arprot", m_axi_arvalid !== 1'b0 && ^m_axi_arprot === 1'bx);
       watch(24, "m_axi_rready", ^m_axi_rready === 1'bx);
       watch(25, "scan_out", ^scan_out === 1'bx);
+      watch(28, "m_axi_wdata", m_axi_wvalid !== 1'b0 && ^m_axi_wdata === 1'bx);
+      watch(29, "bp_rsp_color", (bp_rsp_valid[0] !== 1'b0 && ^bp_rsp_color[127:0] === 1'bx) ||
+                                (bp_rsp_valid[1] !== 1'b0 && ^bp_rsp_color[255:128] === 1'bx));
     end
   end
 
@@ -190,6 +196,8 @@ module prs_fourstate_tb;
       apb_checks++;
       watch(26, "apb_pready", ^apb_pready === 1'bx);
       watch(27, "apb_pslverr", ^apb_pslverr === 1'bx);
+      watch(30, "apb_prdata", apb_psel && apb_penable && !apb_pwrite && apb_pready !== 1'b0 &&
+                              ^apb_prdata === 1'bx);
     end
   end
 

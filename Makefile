@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 SIGNOFF_CONFIG := signoff/basilisk_prs.toml
 
-.PHONY: synth floorplan place cts route final views signoff model vectors ci \
+.PHONY: synth floorplan place cts grt route final views signoff model vectors ci \
   check-floorplan check-floorplan-selftest
 
 # STAGE STAMPS
@@ -83,15 +83,24 @@ place: floorplan
 cts: place
 	$(call staged,cts,$(RESULTS)/4_cts.odb,flow/cts_pre.tcl flow/cts_post.tcl, \
 	  CLOCK TREE,place, \
-	  $(ORFS) do-cts)
+	  $(ORFS) do-cts SKIP_REPORT_METRICS=1)
 
-route: cts
-	$(call staged,route,$(RESULTS)/5_route.odb,,ROUTING,cts, \
-	  $(ORFS) do-route)
+# Routing gets more threads than the other stages, pinned so that runs repeat.
+ROUTE_CORES := 10
+
+grt: cts
+	$(call staged,grt,$(RESULTS)/5_1_grt.odb,, \
+	  ROUTING,cts, \
+	  $(ORFS) do-5_1_grt NUM_CORES=$(ROUTE_CORES) SKIP_REPORT_METRICS=1)
+
+route: grt
+	$(call staged,route,$(RESULTS)/5_route.odb,, \
+	  ROUTING,grt, \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) SKIP_REPORT_METRICS=1)
 
 final: route
 	$(call staged,final,$(RESULTS)/6_final.gds,flow/final_pre.tcl,FINISHING,route, \
-	  $(ORFS) do-finish do-gds)
+	  $(ORFS) do-finish do-gds NUM_CORES=$(ROUTE_CORES))
 
 # HAND-OFF VIEWS
 # Each corner's abstract and Liberty are written in a session of their own,

@@ -54,6 +54,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 # Timing repair after the tree runs in the hook, once the SDC has been read
 # again with the built tree, so that port budgets count from the real latency.
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SNAPSHOTS = 1
+# One LVT buffer family, BUFx12 at the root. Levels are balanced so that the
+# branches behind the clock gates keep pace with the free ones.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -2,13 +2,14 @@
 # tree with ::clock_tree_built set to 1, so every command here can be repeated.
 
 # MODE
-# SDC_MODE selects func (the default) or shift.
+# SDC_MODE selects func (the default) or shift for sign-off, or flow for the
+# layout flow, which times func and leaves scan_en free.
 set sdc_mode func
 if {[info exists ::env(SDC_MODE)]} {
   set sdc_mode $::env(SDC_MODE)
 }
-if {$sdc_mode ni {func shift}} {
-  error "SDC_MODE must be func or shift, not $sdc_mode"
+if {$sdc_mode ni {func shift flow}} {
+  error "SDC_MODE must be func, shift or flow, not $sdc_mode"
 }
 
 set clk_period 937.5
@@ -28,8 +29,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # TEST
 # scan_en selects the scan input of every flop and opens every clock gate, so
-# each mode holds it, at 0 in func and at 1 in shift.
-set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# each sign-off mode holds it, at 0 in func and at 1 in shift. The flow leaves
+# it free, because a port under case analysis gets neither an input buffer
+# nor a buffer tree, and it fans out to every flop.
+if {$sdc_mode ne "flow"} {
+  set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
 
 # ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -127,7 +127,9 @@ Configuration passes from ``pclk`` to ``clk`` and status back by four-phase requ
 
 ``rst_n`` is also ARESETn of the AXI link. The integration must reset the L2 port with it, since no transaction survives a core reset.
 
-Clock gates (``prs_clock_gate``, an ``ICGx2_ASAP7_75t_L`` with ``SE`` on ``scan_en``) sit on the compressor, packer, unpacker, decompressor, the AXI data buffers and the mask-line buffer. Full scan uses 16 chains, 15 on ``clk`` and one on ``pclk``, so no chain crosses a clock and no lockup latch is needed. The flops are swapped for ``SDFHx*`` by an OpenDB script after the floorplan and stitched by location after global placement, because the kit's ``scan_replace`` crashes. No chain ends on a synchronizer's first stage.
+Clock gates (``prs_clock_gate``, an ``ICGx2_ASAP7_75t_L`` with ``SE`` on ``scan_en``) sit on the compressor, packer, unpacker, decompressor, the AXI data buffers and the mask-line buffer. Full scan uses 16 chains, 15 on ``clk`` and one on ``pclk``, so no chain crosses a clock and no lockup latch is needed. The flops are swapped for ``SDFHx*`` by an OpenDB script after the floorplan and stitched by location after global placement, because the kit's ``scan_replace`` crashes. No chain ends on a synchronizer's first stage. The layout flow reads the SDC with ``scan_en`` free, so that the port gets an input buffer and a buffer tree and the shift paths get hold repair. The sign-off modes hold it by case analysis, at 0 in func and 1 in shift.
+
+A clock-gate enable that depends combinationally on an input port has little time, because the tree places each gate about 270 ps ahead of its registers at SS (run r03). The AXI write-data register's gate therefore opens on any waiting beat, and ``m_axi_wready`` selects at the D pins whether the register takes it. ``bp_req_valid`` still reaches the enable of ``u_bank_arb/u_gate_current``, which was not among the 30 worst setup endpoints before repair in run r03.
 
 Technology
 ----------

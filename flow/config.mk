@@ -11,6 +11,7 @@ export NUM_CORES = 4
 
 export FUNC_SDC ?= $(PROJECT_DIR)/constraints/basilisk_prs.sdc
 export SDC_FILE = $(FUNC_SDC)
+export SDC_MODE = flow
 
 # MACROS
 MACRO_NAMES = fakeram_256x128 fakeram7_256x32

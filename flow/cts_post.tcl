@@ -50,6 +50,8 @@ foreach half [list [lrange $sram_pins 0 4] [lrange $sram_pins 5 9]] side {west e
     incr index
   }
 }
+source [file join [file dirname [info script]] lvt_tree.tcl]
+prs_lvt_clock_trees {clk pclk}
 global_connect
 detailed_placement
 

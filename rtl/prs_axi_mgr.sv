@@ -341,6 +341,7 @@ module prs_axi_mgr (
   // wready only selects whether the W register, the read pointer and the counts take their next values.
   logic w_candidate;
   logic w_candidate_last;
+  logic w_take;
   logic w_load;
   logic w_clk;
   logic [255:0] w_data_next;
@@ -350,7 +351,8 @@ module prs_axi_mgr (
   assign formed_beats = form ? form_beats : 3'd0;
   assign w_candidate = (wb_pending != 3'd0) | form;
   assign w_candidate_last = (wb_pending != 3'd0) ? |(wb_fifo_last & wb_rd) : (form_beats == 3'd1);
-  assign w_load = w_candidate & (!m_axi_wvalid | m_axi_wready);
+  assign w_take = !m_axi_wvalid | m_axi_wready;
+  assign w_load = w_candidate & w_take;
 
   always_comb begin
     w_data_next = '0;
@@ -394,9 +396,11 @@ module prs_axi_mgr (
     end
   end
 
+  // The gate opens on any waiting beat and wready decides at the D pins, so
+  // that no input port reaches the gate's enable, whose clock comes early.
   prs_clock_gate u_gate_wdata (
     .clk     (clk),
-    .enable  (w_load),
+    .enable  (w_candidate),
     .scan_en (scan_en),
     .reset   (reset),
     .gclk    (w_clk)
@@ -404,9 +408,11 @@ module prs_axi_mgr (
 
   // Strobes are kept per word, since the packer only ever clears whole words.
   always_ff @(posedge w_clk) begin
-    m_axi_wdata <= w_data_next;
-    for (int w = 0; w < 8; w++) begin
-      m_axi_wstrb[4*w +: 4] <= {4{w_words_next[w]}};
+    if (w_take) begin
+      m_axi_wdata <= w_data_next;
+      for (int w = 0; w < 8; w++) begin
+        m_axi_wstrb[4*w +: 4] <= {4{w_words_next[w]}};
+      end
     end
   end
 

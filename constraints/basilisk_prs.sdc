@@ -112,6 +112,13 @@ set crossing_bound 937.5
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
+# Scan enable in the flow
+# The flow leaves scan_en free so that it is buffered. It is held steady
+# through a shift or a capture, so its tree is bounded like the reset wires.
+if {$sdc_mode eq "flow"} {
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_en]
+}
+
 # Configuration, pclk to clk
 # The request enters a two-flop synchronizer, so its wire is bounded and has no hold check.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_apb_regs/cfg_req*] -to [get_cells u_apb_regs/u_sync_cfg_req/meta*]

@@ -14,13 +14,21 @@ The bench is three files:
 
 Everything in the ``clk`` domain happens at the falling edge. The block's outputs come from flip-flops, so at the falling edge before a rising edge the bench knows every transfer that the rising edge will make. It drives its inputs there, half a cycle away from the edge. The APB port is driven the same way on ``pclk``, by one process that takes queued accesses and checks each answer. ``clk`` takes its period from ``+period_ns``. ``pclk`` is 10 ns and its edges fall 3.17 ns away from the ``clk`` grid, so the two clocks drift against each other.
 
+The same runs are built plain for the bench, with line coverage for the coverage check, and on the netlists for the gate runs. They must see the same stimulus in every build, so the bench follows two rules:
+
+- Random values are drawn in every cycle and outside any branch or conditional operator (idle payloads, ready draws, the L2's gaps). Verilator merges an ``if``/``else`` that assigns one variable into a conditional operator and then evaluates both sides, so a draw inside a branch is taken a different number of times once coverage counters keep the branches apart.
+- A part-select offset never contains a function call. With line coverage, Verilator 5.046 evaluates such a call after the select, which read the wrong pixel from the shadow.
+
+With both rules every run gives the same cycle count and figures in the plain and the coverage build.
+
 The scoreboard follows the block through its ports:
 
 - **Buffers.** A shadow of each buffer is updated by every accepted blend write, set to zero by a ``CLEAR`` and to the source record by a ``REFILL``. Each buffer's owner is tracked from ``bp_buf_owned``: a fall hands the buffer to the oldest command queued on it, a rise hands it back. A spill takes its snapshot of the shadow when it takes the buffer.
 - **Blend port.** Each accepted request gets its cycle count ``c`` from the interface formula and each read lane a window of edges in which its valid must come. Data, covered and pending bits are compared with the shadow as it was before the request's own writes. Responses must come in request order.
 - **Arbiter state.** Write registers, mask lines, their dirty state and line order are modelled exactly from reset. Where the interface leaves a detail open the bench keeps a lower and an upper bound instead: two lines allocated by one request, an eviction of a line that the same request uses, a hand-over (lines invalidated), or a dirty line that may have been written back in a free cycle. A quad not used since the reset always misses, and after enough free cycles no line is dirty, so the bounds stay tight.
-- **AXI.** Each write burst is matched to the spill of its slot, each read burst to the refill of its slot. Burst lengths, 128-byte and 512-byte boundaries, burst order, header last, ``AxCACHE`` and ``AxPROT``, every W beat and strobe against the slot image, and every R beat against the record that the refill must return are checked. The ordering rules on one tile are checked at each address: no read of a slot before every B of an older spill of the tile, no write before the last read beat of an older refill, no write before the last B of an older spill.
+- **AXI.** Each write burst is matched to the spill of its slot, each read burst to the refill of its slot. Burst lengths, 128-byte and 512-byte boundaries, burst order, header last, ``AxCACHE`` and ``AxPROT``, every W beat and strobe against the slot image, and every R beat against the record that the refill must return are checked. The ordering rules on one tile are checked at each address: no read of a slot before every B of an older spill of the tile, no write before the last read beat of an older refill, no write before the last B of an older spill. After a refill's first error beat no read address may be presented. An ``ARVALID`` that rises at the edge of the error beat is allowed, because the block cannot have seen the error when it set it and may not withdraw it.
 - **Configuration.** Every value the APB registers have held is kept with the time its write completed. A command may use any value from the last one that has surely crossed (12 ``pclk`` cycles and two ``clk`` cycles) to the newest, and must keep the one it took for every burst.
+- **Status.** After the crossing time ``STATUS``, ``ERROR``, ``ERR_TILE`` and ``DONE_COUNT`` must equal the bench's values. Polled reads are also checked while events cross: ``ERR_TILE`` must hold the op and tile of one error response (or its reset value), never the tile of one and the op of another, and ``DONE_COUNT`` must lie between the responses sent a crossing time and two ``pclk`` cycles before the read and those sent by its end.
 - **Resets.** From the third edge of a reset to the third edge after it, every ready and valid of the domain must be low. At the third edge of ``rst_n`` the bench drops its commands, reads and AXI bursts, frees both buffers and marks the slots of unfinished spills as unknown.
 - **Commands.** Responses come in acceptance order with the expected op, tile, buffer, status and beats. No command is accepted while ``ENABLE`` is surely 0 at the core side, no fifth command while four are running, no fifth ``SPILL`` while four are in flight.
 
@@ -45,7 +53,7 @@ Each case has ``NAME_quads.hex`` (one 544-bit quad a line, mask word on top) and
 Runs
 ----
 
-All runs together take about 5 s on Verilator.
+All runs together take about 6.3 s on Verilator (measured by the sign-off's bench check).
 
 .. list-table::
    :header-rows: 1
@@ -61,16 +69,16 @@ All runs together take about 5 s on Verilator.
      - Each case refilled from its slot and read back, then spilled and checked beat by beat. The same cases written through the blend port, the 66-beat record of a cleared buffer, and tiles of one class each.
      - memory format, every class and boundary
    * - ``test=blend``
-     - A request held off a free buffer, exact latency at ``c = 1``, all 625 patterns of positions over the four lanes, a write parked behind a read with a request right behind it, one pixel twice in a request, dirty lines evicted by back-to-back misses, misses in two quads, random conflicts, a quad-ordered stream with writes eight requests behind (one request a cycle), a hand-over right after reads of one position with a write parked, masks across a spill and refill of one buffer, and a request held while its buffer is away.
+     - A request held off a free buffer, exact latency at ``c = 1``, all 625 patterns of positions over the four lanes, a write parked behind a read with a request right behind it, one pixel twice in a request, dirty lines evicted by back-to-back misses, misses in two quads, a miss in a request that uses the three oldest lines, random conflicts, a quad-ordered stream with writes eight requests behind (one request a cycle), a hand-over right after reads of one position with a write parked, masks across a spill and refill of one buffer, and a request held while its buffer is away.
      - blend port, findings 8, 9, 10, 11 and 14
    * - ``test=axi``
-     - Random ready, R gaps, B delays and response ready. SLVERR and DECERR on a data B, a header B and R beats, EXOKAY on B and R, with status, ``ERROR``, ``ERR_TILE``, the freed buffer and every requested beat taken.
+     - Random ready, R gaps, B delays and response ready. Two spills back to back with W ready at 10%. SLVERR and DECERR on a data B, a header B and R beats, EXOKAY on B and R, with status, ``ERROR``, ``ERR_TILE``, the freed buffer and every requested beat taken.
      - AXI back-pressure and errors
    * - ``test=ordering``
      - A refill right behind its spill with no length and slow B, a spill while the reads of a refill of its tile are outstanding, two spills of one tile in flight, a spill waiting for its buffer with a refill behind it, a fifth spill held off, format errors and a reserved op.
      - commands on one tile, findings 6, 7, 15, 16 and 17
    * - ``test=apb``
-     - Reset values, every field, read-only fields, unmapped addresses, ``STATUS`` with a command pending, a BASE change between commands and during a spill, ``ENABLE`` cleared during traffic, RW1C, ``ERR_TILE`` and ``DONE_COUNT``.
+     - Reset values, every field, read-only fields, unmapped addresses, ``STATUS`` with a command pending, a BASE change between commands and during a spill, ``ENABLE`` cleared during traffic, RW1C, ``ERR_TILE`` and ``DONE_COUNT``. Then a spill error and a reserved-op error released 1 to 91 cycles apart (16 steps of 6 cycles, longer than a status transfer) under polled ``ERR_TILE`` and ``DONE_COUNT`` reads, and 96 reserved ops back to back, so error events meet the cycle in which status is sent.
      - APB registers and the crossing
    * - ``test=reset``
      - ``rst_n`` alone in mid-burst on W, mid-refill and mid-blend, ``presetn`` alone with a spill running and an APB write started in the reset, and both together, each at 8 cycles of its clock, with an access on every port from the first cycle after.
@@ -111,7 +119,28 @@ The bench takes the readings below, which the interface note now states, and kee
 - A command counts as running until its work is seen to be done (its last B, or ``bp_buf_owned`` rising), so one that only waits for its response to be taken does not count against the four.
 - A freed buffer keeps its content, so a second spill of it writes the same record.
 - Only the strobed words of a slot are defined. A refill's beats are compared on those words.
-- ``DONE_COUNT`` counts responses since the last core reset, also after ``presetn`` alone.
+- ``DONE_COUNT`` counts responses since the last core reset. After ``presetn`` alone the interface note gives it both that count and its reset value, so the bench reads it only after a core reset.
+
+Coverage, mutants and gate runs
+-------------------------------
+
+The sign-off's coverage check runs all twelve runs with line coverage. The figures below are from that check.
+
+========== ===================== =====
+measure    covered               bar
+========== ===================== =====
+lines      1400 of 1408, 99.4 %  90 %
+branches   546 of 551, 99.1 %    90 %
+========== ===================== =====
+
+The points left are not reachable from the ports:
+
+- ``prs_axi_mgr``, the second spill slot (``spill_pending`` and the loads of ``slot_next``, four branches and their lines). The sequencer keeps the spill engine busy until the header address of a spill has been issued, and the manager frees its slot when it forms that header, which is earlier. The next ``wr_start`` therefore always finds no spill active, and ``spill_pending`` never rises. The axi run's back-to-back spills with W at 10% reach the closest case.
+- ``prs_seq``, the first arm of ``walk_pace_next``. At four lanes ``CYCLES - 1`` is 0, the arm folds into the constant of the other arm, and no point is recorded for it.
+
+The mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic, with one more proved equivalent. The status hold condition stuck at 1 for ``status_hold_op``, which survived before, is caught by the apb run's polled ``ERR_TILE`` reads, because the register then shows the tile of one error with the op of the next.
+
+The gate runs repeat every run on the synthesized netlist from three random starts and from all ones, and all 48 pass. The bench is written for them: its checks start only at the third edge of both resets, every bench variable that a check reads has an initial value, buffer content is compared only after a ``CLEAR``, a ``REFILL`` or blend writes have defined it, and no signal inside ``dut`` is referenced.
 
 Not covered
 -----------

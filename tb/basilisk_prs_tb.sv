@@ -190,6 +190,16 @@ module basilisk_prs_tb;
     return next_random();
   endfunction
 
+  // half the time the fixed value, else base + a draw below span
+  function automatic int unsigned fixed_or_random(input int unsigned fixed, input int unsigned base,
+                                                  input int unsigned span);
+    logic use_fixed;
+    int unsigned value;
+    use_fixed = chance(50);
+    value = base + pick(span);
+    return use_fixed ? fixed : value;
+  endfunction
+
   function automatic logic [127:0] random_color();
     return {random_word(), random_word(), random_word(), random_word()};
   endfunction
@@ -419,6 +429,7 @@ module basilisk_prs_tb;
     int beats_requested;
     int beats_received;
     logic read_error;
+    longint read_error_edge;      // edge of its first error beat
     logic reads_complete;
     longint handback_deadline;
   } command_t;
@@ -433,10 +444,14 @@ module basilisk_prs_tb;
   } burst_record_t;
 
   burst_record_t write_burst_order [$];
+  longint ar_rise_edge = 0;          // edge at which the current ARVALID rose
+  logic ar_held = 1'b0;
   burst_record_t response_order [$];
   burst_record_t read_burst_order [$];
   logic w_mid_burst = 1'b0;
   int responses_since_reset = 0;
+  real response_times [$];           // responses since the last core reset
+  logic error_pairs [logic [17:0]];  // {op, tile} of every error response
   longint axi_transfers = 0;
   longint blend_answers = 0;
 
@@ -477,6 +492,7 @@ module basilisk_prs_tb;
     entry.beats_requested = 0;
     entry.beats_received = 0;
     entry.read_error = 1'b0;
+    entry.read_error_edge = -1;
     entry.reads_complete = 1'b0;
     entry.handback_deadline = -1;
     return entry;
@@ -768,16 +784,45 @@ module basilisk_prs_tb;
     lines_exact = 1'b0;
   endfunction
 
+  // Part-select offsets are computed into variables first. With line
+  // coverage, Verilator 5.046 evaluates a function call inside a part-select
+  // offset after the select itself, so the select reads the wrong bits.
   function automatic logic [127:0] shadow_color(input logic buffer, input logic [9:0] addr);
-    return shadow[buffer][quad_of(addr)][128 * position_of(addr) +: 128];
+    quad_t value;
+    int position;
+    value = shadow[buffer][quad_of(addr)];
+    position = position_of(addr);
+    return value[128 * position +: 128];
   endfunction
 
   function automatic logic [3:0] shadow_cov(input logic buffer, input logic [9:0] addr);
-    return shadow[buffer][quad_of(addr)][512 + 4 * position_of(addr) +: 4];
+    quad_t value;
+    int position;
+    value = shadow[buffer][quad_of(addr)];
+    position = position_of(addr);
+    return value[512 + 4 * position +: 4];
   endfunction
 
   function automatic logic [3:0] shadow_pend(input logic buffer, input logic [9:0] addr);
-    return shadow[buffer][quad_of(addr)][528 + 4 * position_of(addr) +: 4];
+    quad_t value;
+    int position;
+    value = shadow[buffer][quad_of(addr)];
+    position = position_of(addr);
+    return value[528 + 4 * position +: 4];
+  endfunction
+
+  function automatic void shadow_write(input logic buffer, input logic [9:0] addr, input logic [127:0] color,
+                                       input logic [3:0] cov, input logic [3:0] pend);
+    quad_t value;
+    int quad;
+    int position;
+    quad = quad_of(addr);
+    position = position_of(addr);
+    value = shadow[buffer][quad];
+    value[128 * position +: 128] = color;
+    value[512 + 4 * position +: 4] = cov;
+    value[528 + 4 * position +: 4] = pend;
+    shadow[buffer][quad] = value;
   endfunction
 
   function automatic void blend_accept(input blend_request_t request, input longint edge_number);
@@ -804,6 +849,7 @@ module basilisk_prs_tb;
     logic hits [4];
     logic evicts_own;
     int own_cycles;
+    int lane_position;
     pending_read_t entry;
 
     buffer = request.buffer;
@@ -857,10 +903,11 @@ module basilisk_prs_tb;
     for (int lane = 0; lane < 4; lane++) begin
       if (lane < 2 ? request.rd_en[lane] : request.wr_en[lane - 2]) begin
         addr = lane < 2 ? request.rd_addr[10 * lane +: 10] : request.wr_addr[10 * (lane - 2) +: 10];
+        lane_position = position_of(addr);
         if (lane < 2) begin
-          reads[position_of(addr)]++;
+          reads[lane_position]++;
         end else begin
-          writes[position_of(addr)]++;
+          writes[lane_position]++;
         end
         quad = 8'(quad_of(addr));
         seen = 1'b0;
@@ -1003,10 +1050,8 @@ module basilisk_prs_tb;
 
     for (int lane = 0; lane < 2; lane++) begin
       if (request.wr_en[lane]) begin
-        addr = request.wr_addr[10 * lane +: 10];
-        shadow[buffer][quad_of(addr)][128 * position_of(addr) +: 128] = request.wr_color[128 * lane +: 128];
-        shadow[buffer][quad_of(addr)][512 + 4 * position_of(addr) +: 4] = request.wr_cov[4 * lane +: 4];
-        shadow[buffer][quad_of(addr)][528 + 4 * position_of(addr) +: 4] = request.wr_pend[4 * lane +: 4];
+        shadow_write(buffer, request.wr_addr[10 * lane +: 10], request.wr_color[128 * lane +: 128],
+                     request.wr_cov[4 * lane +: 4], request.wr_pend[4 * lane +: 4]);
       end
     end
   endfunction
@@ -1077,7 +1122,16 @@ module basilisk_prs_tb;
       end
     end
 
+    // idle payload is random, drawn in every cycle
     bp_req_valid = blend_presenting;
+    bp_req_buf = 1'(next_random());
+    bp_req_rd_en = 2'(next_random());
+    bp_req_rd_addr = 20'(next_random());
+    bp_req_wr_en = 2'(next_random());
+    bp_req_wr_addr = 20'(next_random());
+    bp_req_wr_color = {8{random_word()}};
+    bp_req_wr_cov = 8'(next_random());
+    bp_req_wr_pend = 8'(next_random());
     if (blend_presenting) begin
       bp_req_buf = blend_current.buffer;
       bp_req_rd_en = blend_current.rd_en;
@@ -1087,15 +1141,6 @@ module basilisk_prs_tb;
       bp_req_wr_color = blend_current.wr_color;
       bp_req_wr_cov = blend_current.wr_cov;
       bp_req_wr_pend = blend_current.wr_pend;
-    end else begin
-      bp_req_buf = 1'(next_random());
-      bp_req_rd_en = 2'(next_random());
-      bp_req_rd_addr = 20'(next_random());
-      bp_req_wr_en = 2'(next_random());
-      bp_req_wr_addr = 20'(next_random());
-      bp_req_wr_color = {8{random_word()}};
-      bp_req_wr_cov = 8'(next_random());
-      bp_req_wr_pend = 8'(next_random());
     end
 
     if (checks_on && blend_presenting && bp_req_ready[blend_current.buffer]) begin
@@ -1308,6 +1353,7 @@ module basilisk_prs_tb;
     cmds[id].response_status = tl_rsp_status;
     responses_seen++;
     responses_since_reset++;
+    response_times.push_back($realtime);
 
     if ((cmds[id].op == OP_REFILL || cmds[id].op == OP_CLEAR) && int'(tl_rsp_status) == 0 && cmds[id].rise_edge < 0) begin
       cmds[id].handback_deadline = edge_number + 64;
@@ -1332,6 +1378,7 @@ module basilisk_prs_tb;
     if (error_bit != 0) begin
       expected_error |= error_bit;
       expected_err_tile = {cmds[id].op, cmds[id].tile};
+      error_pairs[expected_err_tile] = 1'b1;
     end
   endfunction
 
@@ -1341,16 +1388,15 @@ module basilisk_prs_tb;
       tiler_presenting = 1'b1;
     end
     tl_cmd_valid = tiler_presenting;
+    tl_cmd_op = 2'(next_random());
+    tl_cmd_tile = 16'(next_random());
+    tl_cmd_buf = 1'(next_random());
+    tl_cmd_beats = 10'(next_random());
     if (tiler_presenting) begin
       tl_cmd_op = tiler_current.op;
       tl_cmd_tile = tiler_current.tile;
       tl_cmd_buf = tiler_current.buffer;
       tl_cmd_beats = tiler_current.beats;
-    end else begin
-      tl_cmd_op = 2'(next_random());
-      tl_cmd_tile = 16'(next_random());
-      tl_cmd_buf = 1'(next_random());
-      tl_cmd_beats = 10'(next_random());
     end
     if (checks_on && tiler_presenting && tl_cmd_ready) begin
       command_accept(tiler_current, next_edge);
@@ -1534,7 +1580,8 @@ module basilisk_prs_tb;
     if (int'(event_record.addr[8:0]) + 32 * beats > 512) begin
       fail($sformatf("read burst at %h of %0d beats crosses a 512-byte boundary", event_record.addr, beats));
     end
-    if (cmds[id].read_error) begin
+    // ARVALID that rose at the edge of the error beat was set before the error could be seen
+    if (cmds[id].read_error && ar_rise_edge > cmds[id].read_error_edge) begin
       fail($sformatf("REFILL of tile %h issued a read after a read error", cmds[id].tile));
     end
 
@@ -1600,8 +1647,9 @@ module basilisk_prs_tb;
     id = read_burst_order[0].command;
     beat = int'((event_record.addr - slot_address(id, cmds[id].config_used)) >> 5);
     cmds[id].beats_received++;
-    if (event_record.resp >= 2) begin
+    if (event_record.resp >= 2 && !cmds[id].read_error) begin
       cmds[id].read_error = 1'b1;
+      cmds[id].read_error_edge = event_record.edge_number;
     end
     if (refill_source(id, slot)) begin
       if (beat < pool_length[slot] && !same_words(event_record.data, pool_data[slot][beat], pool_strobes[slot][beat])) begin
@@ -1765,6 +1813,7 @@ module basilisk_prs_tb;
     end
     rsp_waiting = 1'b0;
     responses_since_reset = 0;
+    response_times.delete();
   endfunction
 
   function automatic void check_quiet();
@@ -1804,6 +1853,10 @@ module basilisk_prs_tb;
     end
 
     u_l2.step(next_edge);
+    if (m_axi_arvalid && !ar_held) begin
+      ar_rise_edge = cycle;
+    end
+    ar_held = m_axi_arvalid && !m_axi_arready;
     if (!checks_on) begin
       u_l2.aw_log.delete();
       u_l2.w_log.delete();
@@ -1889,7 +1942,12 @@ module basilisk_prs_tb;
     logic [31:0] data;
     logic [31:0] mask;             // read bits to compare
     logic unmapped;                // must answer with pslverr
+    int poll;                      // POLL_NONE, else what a read may return
   } apb_request_t;
+
+  localparam int POLL_NONE = 0;
+  localparam int POLL_ERR_TILE = 1;     // the {op, tile} of one error response, or the reset value
+  localparam int POLL_DONE_COUNT = 2;   // a count that the crossing may lag
 
   apb_request_t apb_requests [$];
   int apb_issued = 0;
@@ -1914,7 +1972,8 @@ module basilisk_prs_tb;
       apb_penable = 1'b0;
       apb_pwrite = request.write;
       apb_paddr = request.addr;
-      apb_pwdata = request.write ? request.data : random_word();
+      data = random_word();
+      apb_pwdata = request.write ? request.data : data;
       @(negedge pclk);
       apb_penable = 1'b1;
       waits = 0;
@@ -1940,6 +1999,8 @@ module basilisk_prs_tb;
         fail($sformatf("APB access to %h answered with pslverr", request.addr));
       end else if (request.write) begin
         apb_model_write(request.addr, request.data, apb_complete_time);
+      end else if (request.poll != POLL_NONE) begin
+        apb_poll_check(request, data, apb_complete_time);
       end else if ((data & request.mask) !== (request.data & request.mask)) begin
         fail($sformatf("APB register %h reads %h, expected %h (mask %h)", request.addr, data, request.data,
                        request.mask));
@@ -1955,18 +2016,52 @@ module basilisk_prs_tb;
   end
 
   function automatic void apb_write(input logic [11:0] addr, input logic [31:0] data);
-    apb_requests.push_back('{write: 1'b1, addr: addr, data: data, mask: '0, unmapped: 1'b0});
+    apb_requests.push_back('{write: 1'b1, addr: addr, data: data, mask: '0, unmapped: 1'b0, poll: POLL_NONE});
     apb_issued++;
   endfunction
 
   function automatic void apb_expect(input logic [11:0] addr, input logic [31:0] expected, input logic [31:0] mask = '1);
-    apb_requests.push_back('{write: 1'b0, addr: addr, data: expected, mask: mask, unmapped: 1'b0});
+    apb_requests.push_back('{write: 1'b0, addr: addr, data: expected, mask: mask, unmapped: 1'b0, poll: POLL_NONE});
     apb_issued++;
   endfunction
 
   function automatic void apb_unmapped(input logic [11:0] addr, input logic write);
-    apb_requests.push_back('{write: write, addr: addr, data: '1, mask: '0, unmapped: 1'b1});
+    apb_requests.push_back('{write: write, addr: addr, data: '1, mask: '0, unmapped: 1'b1, poll: POLL_NONE});
     apb_issued++;
+  endfunction
+
+  function automatic void apb_poll(input logic [11:0] addr, input int poll);
+    apb_requests.push_back('{write: 1'b0, addr: addr, data: '0, mask: '0, unmapped: 1'b0, poll: poll});
+    apb_issued++;
+  endfunction
+
+  // A polled read may return any value that the register has held within
+  // the crossing's lag. The read data is registered at the start of the
+  // access phase, so the window reaches a cycle further back.
+  function automatic void apb_poll_check(input apb_request_t request, input logic [31:0] data, input real done);
+    int low;
+    int high;
+    real oldest;
+    if (request.poll == POLL_ERR_TILE) begin
+      if (data[31:18] != 0 || (data != 0 && !error_pairs.exists(data[17:0]))) begin
+        fail($sformatf("ERR_TILE reads %h, which is no error response's op and tile", data));
+      end
+      return;
+    end
+    oldest = done - crossing_time() - 2.0 * pclk_period;
+    low = 0;
+    high = 0;
+    foreach (response_times[index]) begin
+      if (response_times[index] <= oldest) begin
+        low++;
+      end
+      if (response_times[index] <= done) begin
+        high++;
+      end
+    end
+    if (int'(data) < low || int'(data) > high) begin
+      fail($sformatf("DONE_COUNT reads %0d, the responses sent were %0d within the lag and %0d now", data, low, high));
+    end
   endfunction
 
   task automatic apb_sync();
@@ -2204,17 +2299,11 @@ module basilisk_prs_tb;
   // a tile with classes in the given proportions (percent uniform, resolved, delta)
   function automatic void random_tile(input int uniform, input int resolved, input int delta);
     int roll;
+    int kind;
     for (int quad = 0; quad < QUADS; quad++) begin
       roll = int'(pick(100));
-      if (roll < uniform) begin
-        work_quads[quad] = random_quad(0);
-      end else if (roll < uniform + resolved) begin
-        work_quads[quad] = random_quad(1);
-      end else if (roll < uniform + resolved + delta) begin
-        work_quads[quad] = random_quad(2);
-      end else begin
-        work_quads[quad] = random_quad(3);
-      end
+      kind = roll < uniform ? 0 : roll < uniform + resolved ? 1 : roll < uniform + resolved + delta ? 2 : 3;
+      work_quads[quad] = random_quad(kind);
     end
   endfunction
 
@@ -2692,6 +2781,22 @@ module basilisk_prs_tb;
     push_read(1'b0, pixel_address(104, 2), pixel_address(106, 3), 2'b11, 16);
     wait_blend_idle();
 
+    // a miss while the request uses the three oldest lines: eight fresh quads
+    // are read in order, then one request hits the first three and misses
+    for (int quad = 140; quad < 148; quad++) begin
+      push_read(1'b0, pixel_address(quad, 0), pixel_address(quad, 0), 2'b01, quad == 140 ? 16 : 0);
+    end
+    request = idle_request(1'b0);
+    request.rd_en = 2'b11;
+    request.rd_addr = {pixel_address(141, 1), pixel_address(140, 0)};
+    request.wr_en = 2'b11;
+    request.wr_addr = {pixel_address(148, 3), pixel_address(142, 2)};
+    blend_queue.push_back(request);
+    for (int quad = 140; quad < 149; quad++) begin
+      push_read(1'b0, pixel_address(quad, 2), pixel_address(quad, 3), 2'b11, quad == 140 ? 16 : 0);
+    end
+    wait_blend_idle();
+
     // random requests with conflicts
     for (int index = 0; index < 400; index++) begin
       blend_queue.push_back(random_request(1'(index / 50)));
@@ -2807,6 +2912,19 @@ module basilisk_prs_tb;
     apb_expect(REG_ERROR, 32'h0);
   endtask
 
+  function automatic logic [39:0] slot_base(input logic [15:0] tile);
+    return {reg_base_hi[7:0], reg_base_lo[31:12], 12'h000} + 40'(tile) * 40'(SLOT_BYTES);
+  endfunction
+
+  // takes exactly the response of command id, with tl_rsp_ready low before and after
+  task automatic release_response(input int id);
+    rsp_ready_percent = 100;
+    while (!(id < cmds.size() && cmds[id].responded)) begin
+      @(posedge clk);
+    end
+    rsp_ready_percent = 0;
+  endtask
+
   task automatic check_status_idle();
     #(crossing_time());
     apb_expect(REG_STATUS, 32'h20 | 32'(bp_buf_owned));
@@ -2905,6 +3023,26 @@ module basilisk_prs_tb;
       wait_owned(!1'(index));
       read_back(!1'(index));
     end
+
+    // a spill that starts while the one before it still has beats for W
+    for (int index = 0; index < 2; index++) begin
+      ensure_owned(1'(index));
+      random_tile(5, 5, 10);
+      push_write_work(1'(index));
+    end
+    wait_blend_idle();
+    u_l2.w_ready_percent = 10;
+    spill_id = issue(OP_SPILL, 16'h00C0, 1'b0);
+    id = issue(OP_SPILL, 16'h00C1, 1'b1);
+    wait_command(id);
+    u_l2.w_ready_percent = 55;
+    spill_id = issue(OP_REFILL, 16'h00C1, 1'b0, 10'd0);
+    id = issue(OP_REFILL, 16'h00C0, 1'b1, 10'd0);
+    wait_command(id);
+    wait_owned(0);
+    wait_owned(1);
+    read_back(1'b0);
+    read_back(1'b1);
 
     error_spill(16'h00B0, 2, 2'd2, 1);
     error_spill(16'h00B1, 4, 2'd3, 1);
@@ -3063,6 +3201,7 @@ module basilisk_prs_tb;
     int third;
     int commands_before;
     int slot;
+    logic [15:0] tile;
     start_bench();
 
     // reset values
@@ -3213,6 +3352,48 @@ module basilisk_prs_tb;
     apb_expect(REG_ERROR, 32'(ERROR_COMMAND));
     apb_write(REG_ERROR, 32'(ERROR_COMMAND));
     apb_expect(REG_ERROR, 32'h0);
+    first = issue(OP_CLEAR, 16'h0, 1'b0);
+    wait_command(first);
+    wait_owned(0);
+
+    // Two error responses of different ops, the second one 1 to 91 cycles
+    // after the first, so that it falls in every cycle of a status transfer.
+    // ERR_TILE must always pair the op and tile of one response.
+    rsp_ready_percent = 0;
+    for (int step = 0; step < 16; step++) begin
+      tile = 16'h0A00 + 16'(step);
+      u_l2.b_error[longint'(slot_base(tile))] = 2'd2;
+      first = issue(OP_SPILL, tile, 1'b0);
+      second = issue(OP_RESERVED, 16'h0B00 + 16'(step), 1'b1);
+      while (!(second < cmds.size() && spill_complete(first) && tl_rsp_valid)) begin
+        @(posedge clk);
+      end
+      for (int index = 0; index < 12; index++) begin
+        apb_poll(REG_ERR_TILE, POLL_ERR_TILE);
+        apb_poll(REG_DONE_COUNT, POLL_DONE_COUNT);
+      end
+      release_response(first);
+      wait_cycles(1 + 6 * step);
+      release_response(second);
+      apb_sync();
+      u_l2.b_error.delete();
+    end
+    rsp_ready_percent = 100;
+    check_errors();
+    clear_errors();
+
+    // a reserved op in every cycle, so error events meet the cycles in which status is sent
+    for (int index = 0; index < 10; index++) begin
+      apb_poll(REG_DONE_COUNT, POLL_DONE_COUNT);
+    end
+    for (int index = 0; index < 96; index++) begin
+      first = issue(OP_RESERVED, 16'h0C00 + 16'(index), 1'(index));
+    end
+    wait_command(first);
+    check_errors();
+    clear_errors();
+    check_status_idle();
+
     first = issue(OP_CLEAR, 16'h0, 1'b0);
     wait_command(first);
     quiesce();
@@ -3473,6 +3654,7 @@ module basilisk_prs_tb;
     int slot;
     int waited;
     logic [15:0] tile;
+    int choice;
     bring_up();
     tiles = '{16'h0010, 16'h0011, 16'h0012, 16'h0013, 16'h0014, 16'h0500, 16'h0501, 16'h0502, 16'hFFFF, 16'h8000};
     for (int index = 0; index < 3; index++) begin
@@ -3482,13 +3664,13 @@ module basilisk_prs_tb;
 
     for (int iteration = 0; iteration < 60; iteration++) begin
       if (chance(30)) begin
-        u_l2.aw_ready_percent = chance(50) ? 100 : 40 + pick(60);
-        u_l2.w_ready_percent = chance(50) ? 100 : 40 + pick(60);
-        u_l2.ar_ready_percent = chance(50) ? 100 : 40 + pick(60);
-        u_l2.r_gap_percent = chance(50) ? 0 : pick(40);
-        u_l2.b_extra_max = chance(50) ? 0 : pick(60);
+        u_l2.aw_ready_percent = fixed_or_random(100, 40, 60);
+        u_l2.w_ready_percent = fixed_or_random(100, 40, 60);
+        u_l2.ar_ready_percent = fixed_or_random(100, 40, 60);
+        u_l2.r_gap_percent = fixed_or_random(0, 0, 40);
+        u_l2.b_extra_max = fixed_or_random(0, 0, 60);
         u_l2.read_latency = 8 + pick(3) * pick(20);
-        rsp_ready_percent = chance(50) ? 100 : 30 + pick(70);
+        rsp_ready_percent = fixed_or_random(100, 30, 70);
       end
 
       while (cmds.size() < commands_pushed) begin
@@ -3514,7 +3696,8 @@ module basilisk_prs_tb;
 
       if (buffer_state[buffer] == BUFFER_FREE) begin
         wait_blend_idle();
-        tile = tiles[pick(10)];
+        choice = pick(10);
+        tile = tiles[choice];
         if (chance(50) && (tile_spill.exists(tile) || (tile_slot.exists(tile) && tile_slot[tile] >= 0))) begin
           id = issue(OP_REFILL, tile, 1'(buffer), 10'd0);
         end else begin
@@ -3540,7 +3723,8 @@ module basilisk_prs_tb;
         end
         3, 4: begin
           wait_blend_idle();
-          tile = tiles[pick(10)];
+          choice = pick(10);
+          tile = tiles[choice];
           id = issue(OP_SPILL, tile, 1'(buffer));
           if (chance(70)) begin
             id = issue(OP_REFILL, tile, chance(50) ? 1'(buffer) : !1'(buffer), 10'd0);
@@ -3548,7 +3732,8 @@ module basilisk_prs_tb;
         end
         5: begin
           wait_blend_idle();
-          tile = tiles[pick(10)];
+          choice = pick(10);
+          tile = tiles[choice];
           if (tile_spill.exists(tile) || (tile_slot.exists(tile) && tile_slot[tile] >= 0)) begin
             id = issue(OP_REFILL, tile, 1'(buffer), 10'd0);
           end else begin

@@ -182,6 +182,7 @@ module prs_l2_model
     logic aw_fire;
     logic w_fire;
     logic ar_fire;
+    logic r_gap;
 
     if (!rst_n) begin
       write_bursts.delete();
@@ -218,11 +219,10 @@ module prs_l2_model
     end
 
     // address and data channels
+    awready = chance(aw_ready_percent);
     if (aw_pause_left > 0) begin
       awready = 1'b0;
       aw_pause_left--;
-    end else begin
-      awready = chance(aw_ready_percent);
     end
     wready = chance(w_ready_percent);
     arready = chance(ar_ready_percent);
@@ -309,11 +309,12 @@ module prs_l2_model
     end
 
     // read data
+    // The gap is drawn in every step, so the draws do not depend on the traffic.
+    r_gap = chance(r_gap_percent);
     if (r_current && r_taken) begin
       r_current = 1'b0;
     end
-    if (!r_current && read_beats.size() > 0 && read_beats[0].due <= next_edge
-        && !(r_gap_percent > 0 && chance(r_gap_percent))) begin
+    if (!r_current && read_beats.size() > 0 && read_beats[0].due <= next_edge && !r_gap) begin
       r_current_beat = read_beats.pop_front();
       r_current = 1'b1;
       rdata = read_beat(r_current_beat.addr);

@@ -8,20 +8,24 @@ The picture is the placed design of run r02: the ten macros along the north edge
 
 ## Status
 
-The trial netlist is placed at the real clock. The clock tree, routing, GDS and the full sign-off have not been run yet, so the block is **not signed off**.
+The design has been through the clock tree at the real clock, with setup met and hold short by 36.65 ps. Routing, GDS and the full sign-off have not been run yet, so the block is **not signed off**, and the RTL is not frozen.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 937.5 ps | +43.26 ps setup slack at placement, ideal clocks | r02, `eebc591` |
-| hold at FF | met | not run (no clock tree) | |
-| spill of a 2:1 tile | at most 300 cycles | 293 | bench `test=workload`, `eebc591` |
-| refill of a 2:1 tile | at most 300 cycles | 291 | bench `test=workload`, `eebc591` |
-| spill of a raw tile | at most 600 cycles | 557 | bench `test=workload`, `eebc591` |
-| refill of a raw tile | at most 600 cycles | 562 | bench `test=workload`, `eebc591` |
-| outline | 3:2 at 52% starting utilization | 262.845 x 175.23 um die, 52.04% | r02 |
-| instances | about 50,000 | 77,671 cells at synthesis, 81,792 placed instances | r02 |
-| SLVT share | at most 28% | 26.2% at synthesis | r02 |
+| core clock at SS, 5% OCV | 937.5 ps | +0.27 ps setup slack after the clock tree, placement parasitics | r04, `65da2f6` |
+| hold at FF | met | -36.65 ps and TNS -362.5 ps after the clock tree, left by repair, about 5,290 hold buffers | r04, `65da2f6` |
+| clock at the port registers | within 5% of the period of the mean | up to 61.3 ps off at SS (limit 46.9 ps) | r04, `make check-clock` |
+| spill of a 2:1 tile | at most 300 cycles | 293 | bench `test=workload`, `65da2f6` |
+| refill of a 2:1 tile | at most 300 cycles | 291 | bench `test=workload`, `65da2f6` |
+| spill of a raw tile | at most 600 cycles | 557 | bench `test=workload`, `65da2f6` |
+| refill of a raw tile | at most 600 cycles | 562 | bench `test=workload`, `65da2f6` |
+| outline | 3:2 at 52% starting utilization | 263.25 x 175.5 um die, 57.48% after the tree (not fixed until the RTL freeze) | r04 |
+| instances | about 50,000 | 78,087 cells at synthesis, 92,199 instances after the tree | r04 |
+| SLVT share | at most 28% | 15.7% of logic instances after the tree, no SLVT on the clock trees | r04, `check_cells.py` |
 | reserved M7 | a third of the tracks | 1,372 of 4,107 tracks in four bands | r02 |
+| coverage | 90% of lines and branches | 99.4% of lines (1,400 of 1,408), 99.1% of branches (546 of 551) | `signoff --only coverage`, `65da2f6` RTL |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught | `signoff --only mutants`, `65da2f6` RTL |
+| gate-level bench | every run on both netlists | synthesized netlist: 12 runs from three random starts and all ones pass; final netlist not built | `signoff --only gatesim` |
 | static IR drop | 2% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -39,7 +43,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/basilisk_prs.toml --only lock,design,bench,mutants`, the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database and the floorplan and scan check with its self-test.
 
-Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views` (hand-off views), `signoff` (every stage to GDS, the sign-off command and the project's own checks), `model` (Murphi models), `vectors` (bench vectors from the reference model), `check-cells` and `checks`. `build/` is a link to a folder under `/var/cache`, made by hand; each stage reruns only when its inputs' content changes.
+Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`, `cts`, `grt` (global routing), `route`, `final`, `views` (hand-off views), `signoff` (every stage to GDS, the sign-off command and the project's own checks), `model` (Murphi models), `vectors` (bench vectors from the reference model), `check-cells` and `checks`. `build/` is a link to a folder under `/var/cache`, made by hand; each stage reruns only when its inputs' content changes.
 
 ## Contents
 
@@ -51,6 +55,10 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 
 ## Open items
 
-- The project's four-state simulation (`make fourstate-sim`) fails: the payloads of `tl_rsp_*`, the AXI addresses, lengths and attributes and `m_axi_wlast` are unknown from power-on until their first transfer, because those flops have no reset. Every valid and ready output is known throughout.
-- The clock tree has not been closed: a first trial had 494 ps of insertion and 306 ps of skew between gated and free branches, and hold repair was stopped past 8,000 buffers. Routing, GDS, the full sign-off, the clock and band checks on a routed database and the hand-off views are not run yet.
-- One mutant survives (`prs_apb_regs` line 284, the status-send condition stuck at 1); the bars are met.
+- Routing, GDS, the full sign-off run, the hand-off views and the project's checks on a routed database (approved cells, bands, clock, scan shift) have not been run. `signoff/pending` lists every sign-off check that fails for that reason.
+- Hold after the tree of run r04 is -36.65 ps at FF (TNS -362.5 ps), left by repair (RSZ-0064), the worst at a scan input. A session without the flow's M5 clock-wire values reads -65.64 ps, so the figure waits for extracted parasitics.
+- The port registers of `bp_*` and `m_axi_*` are up to 61.3 ps from the mean clock arrival at SS after the tree of run r04, against 46.9 ps allowed.
+- Run r04 failed the project's placement check, because the flow's SDC left `scan_en` free with no bound. Commit `37bf1ee` bounds it; that commit has not been run through placement.
+- `prs_axi_mgr` holds a second spill slot (`spill_pending`) that the sequencer never lets fill, so four branches of it are dead logic. It stays until the RTL is next changed for a report.
+- The interface note says `DONE_COUNT` counts since the last core reset, while its reset table clears it on `presetn`, as the RTL does. The bench does not check the value after `presetn` alone.
+- CI takes about 47 minutes cold, over the 20-minute aim, because placement takes about 25 minutes.

@@ -142,6 +142,29 @@ The mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic, w
 
 The gate runs repeat every run on the synthesized netlist from three random starts and from all ones, and all 48 pass. The bench is written for them: its checks start only at the third edge of both resets, every bench variable that a check reads has an initial value, buffer content is compared only after a ``CLEAR``, a ``REFILL`` or blend writes have defined it, and no signal inside ``dut`` is referenced.
 
+Project checks
+--------------
+
+Besides the sign-off command, ``make checks`` runs the project's own scripts on the latest database, and ``make check-cells`` and ``make check-floorplan`` run with ``make signoff``. Each has a self-test that plants one fault in a copy and passes only when the check fails on it.
+
+=================== ============================================== =========================================== =========================
+target              fails on                                       planted fault of its self-test              last result
+=================== ============================================== =========================================== =========================
+``check-cells``     a cell outside the approved list, an SLVT      cells of ``tests/cases/banned_cells.v``     pass on r04 after the tree
+                    flop or clock-tree cell, SLVT above 28%
+``check-floorplan`` outline, utilization, macro row and channels,  a blend-port pin on the south edge, M8 as   pass on r02
+                    pin sides, routing layers, M7 bands, scan      top routing layer
+                    chains
+``fourstate-sim``   a control output unknown after a reset, or a   no reset on ``m_axi_awvalid``               pass at ``65da2f6``
+                    payload unknown while its valid is high
+``scan-shift-sim``  a chain that drops or corrupts a bit           a cut scan input, an open scan enable       16 of 16 chains on r02
+``check-bands``     a block shape on M7 inside a reserved band     an M7 wire and a supply strap in bands      clean on r02
+``check-clock``     port registers farther from the mean clock     an unparsed report line, a register moved   fails on r04 (61.3 ps at
+                    arrival than 5% of the period                  10 ns late                                  SS against 46.9 ps)
+=================== ============================================== =========================================== =========================
+
+The SDC sets no ``set_max_transition -clock_path``, so the clock-path slew script that such a limit calls for is not written. Clock slew is judged by the sign-off's electrical check against Liberty's limits.
+
 Not covered
 -----------
 

@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 SIGNOFF_CONFIG := signoff/basilisk_prs.toml
 
-.PHONY: synth floorplan place cts grt route final views signoff model vectors ci \
+.PHONY: synth floorplan place cts grt route final views signoff picture model vectors ci \
   check-floorplan check-floorplan-selftest
 
 # STAGE STAMPS
@@ -149,6 +149,15 @@ check-floorplan-selftest: place
 	  grep "^FAIL" $(SELFTEST)/check.log; \
 	done
 	@echo "check_floorplan.py rejects both bad inputs"
+
+# LAYOUT PICTURE
+# Cells colored by unit, macros dark, M7 bands hatched, pins red. The
+# database is dumped in OpenROAD's Python and drawn with KLayout's.
+PICTURE_ODB ?= $(RESULTS)/6_final.odb
+PICTURE_PNG ?= build/layout.png
+picture:
+	openroad -python -no_init -no_splash -exit scripts/layout_picture.py dump $(PICTURE_ODB) build/layout.json
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py draw build/layout.json $(PICTURE_PNG)
 
 # MODEL AND VECTORS
 model:

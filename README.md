@@ -2,9 +2,9 @@
 
 Basilisk-PRS is the partial-render color saver of a mobile GPU's tile backend. When the tiler's parameter buffer overflows in mid-frame, each 32x32 tile's unresolved 4x MSAA color and its pending blend state are compressed to memory over AXI4 and brought back before the next pass blends into the tile. Two tile buffers of five SRAM macros each ping-pong between the pixel backend's blend port and the spill and refill engines. The block is closed on ASAP7 under an approved cell list at 1.066 GHz.
 
-![Placed layout, run r02](runs/r02_placed.png)
+![Layout after the clock tree, run r04](runs/r04_clock_tree.png)
 
-The picture is the placed design of run r02: the ten macros along the north edge, the four reserved M7 bands hatched, the cells colored by unit.
+The picture is the design of run r04 after the clock tree, drawn by `make picture`: the ten macros in pairs along the north edge, the four reserved M7 bands hatched, pins in red and the cells colored by unit (AXI manager green in the east, packer purple, unpacker brown, compressor blue, decompressor orange, bank arbiter and tile-buffer glue yellow and teal around the macros, sequencer light green and APB registers red in the south). Clock and repair buffers are grey.
 
 ## Status
 

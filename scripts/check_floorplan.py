@@ -298,17 +298,32 @@ flops = [inst for inst in block.getInsts()
 report("scan flops", len(scan_flops) == len(flops),
        f"{len(scan_flops)} scan flops of {len(flops)} flip-flops")
 
-scan_enable = block.findBTerm("scan_en").getNet()
-loose_enables = [name for name, inst in scan_flops.items() if inst.findITerm("SE").getNet() != scan_enable]
-report("scan enable", not loose_enables, f"{len(loose_enables)} scan flops with SE off scan_en")
-
-
 def buffer_output(inst):
     inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal()]
     outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()]
     if len(inputs) == 1 and len(outputs) == 1 and not inst.getMaster().isSequential():
         return outputs[0].getNet()
     return None
+
+
+# The flow buffers scan_en, so an SE pin may hang on any net of its buffer tree.
+enable_tree = {block.findBTerm("scan_en").getNet().getName()}
+frontier = [block.findBTerm("scan_en").getNet()]
+while frontier:
+    following = []
+    for net in frontier:
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal() or not iterm.getInst().getMaster().getName().startswith("BUF"):
+                continue
+            output = buffer_output(iterm.getInst())
+            if output is not None and output.getName() not in enable_tree:
+                enable_tree.add(output.getName())
+                following.append(output)
+    frontier = following
+loose_enables = [name for name, inst in scan_flops.items()
+                 if inst.findITerm("SE").getNet() is None or inst.findITerm("SE").getNet().getName() not in enable_tree]
+report("scan enable", not loose_enables,
+       f"{len(loose_enables)} scan flops with SE off scan_en and its {len(enable_tree) - 1} buffers")
 
 
 def next_stop(net, port):

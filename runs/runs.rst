@@ -10,6 +10,7 @@ r01   before ``84be0ee``     placement    +4.35     0          not run  not run 
 r02   ``eebc591``            placement    +43.26    0          not run  not run    none  77,671      12,421     ``r02_trial_placement.rst``
 r03   ``216ef37``            clock tree   -45.75    -69.02     +6.17    not run    none  77,671      13,470     ``r03_clock_tree.rst``
 r04   ``65da2f6``            clock tree   +0.27     0          -36.65   not run    none  78,087      13,540     ``r04_scan_enable_and_gate.rst``
+r05   ``37bf1ee``            clock tree   +0.08     0          -61.03   0 (r04 db) none  78,087      not read   ``r05_bounded_scan_enable.rst``
 ===== ====================== ============ ========= ========== ======== ========== ===== =========== ========== ==========================
 
 Cells are counted at synthesis. Hold is not judged before the clock tree. Slack after the clock tree is from placement parasitics with propagated clocks, hold at FF. Global routing was not run on these, and no DRC deck was run.

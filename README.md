@@ -8,12 +8,12 @@ The picture is the design of run r04 after the clock tree, drawn by `make pictur
 
 ## Status
 
-The design has been through the clock tree at the real clock, with setup met and hold short by 36.65 ps. Routing, GDS and the full sign-off have not been run yet, so the block is **not signed off**, and the RTL is not frozen.
+The design has been through the clock tree at the real clock, with setup met and hold short by 61.03 ps. Global routing of r04's database converged with no overflow. Routing, GDS and the full sign-off have not been run yet, so the block is **not signed off**, and the RTL is not frozen.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 937.5 ps | +0.27 ps setup slack after the clock tree, placement parasitics | r04, `65da2f6` |
-| hold at FF | met | -36.65 ps and TNS -362.5 ps after the clock tree, left by repair, about 5,290 hold buffers | r04, `65da2f6` |
+| core clock at SS, 5% OCV | 937.5 ps | +0.08 ps setup slack after the clock tree, placement parasitics | r05, `37bf1ee` |
+| hold at FF | met | -61.03 ps and TNS -497.8 ps after the clock tree, left by repair, worst at scan-chain heads | r05, `37bf1ee` |
 | clock at the port registers | within 5% of the period of the mean | up to 61.3 ps off at SS (limit 46.9 ps) | r04, `make check-clock` |
 | spill of a 2:1 tile | at most 300 cycles | 293 | bench `test=workload`, `65da2f6` |
 | refill of a 2:1 tile | at most 300 cycles | 291 | bench `test=workload`, `65da2f6` |
@@ -27,6 +27,7 @@ The design has been through the clock tree at the real clock, with setup met and
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught | `signoff --only mutants`, `65da2f6` RTL |
 | gate-level bench | every run on both netlists | synthesized netlist: 12 runs from three random starts and all ones pass; final netlist not built | `signoff --only gatesim` |
 | static IR drop | 2% per rail | not run | |
+| global route | no overflow | 0 overflow, 32.85% of derated resources, 1,143,347 um | r05 (on r04's database) |
 | DRC, LVS, antennas | clean | not run | |
 
 The planned 50,000 instances were an estimate; the specification now carries the synthesized size.
@@ -56,9 +57,8 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 ## Open items
 
 - Routing, GDS, the full sign-off run, the hand-off views and the project's checks on a routed database (approved cells, bands, clock, scan shift) have not been run. `signoff/pending` lists every sign-off check that fails for that reason.
-- Hold after the tree of run r04 is -36.65 ps at FF (TNS -362.5 ps), left by repair (RSZ-0064), the worst at a scan input. A session without the flow's M5 clock-wire values reads -65.64 ps, so the figure waits for extracted parasitics.
+- Hold after the tree of run r05 is -61.03 ps at FF (TNS -497.8 ps), left by repair (RSZ-0064). The worst endpoint is the head of chain 14, whose `scan_in` budget counts from the mean clock arrival while the flop is clocked 80 ps later. Chain heads and tails must be picked among flops clocked near the mean, and the rest mended by an ECO.
 - The port registers of `bp_*` and `m_axi_*` are up to 61.3 ps from the mean clock arrival at SS after the tree of run r04, against 46.9 ps allowed.
-- Run r04 failed the project's placement check, because the flow's SDC left `scan_en` free with no bound. Commit `37bf1ee` bounds it; that commit has not been run through placement.
 - `prs_axi_mgr` holds a second spill slot (`spill_pending`) that the sequencer never lets fill, so four branches of it are dead logic. It stays until the RTL is next changed for a report.
 - The interface note says `DONE_COUNT` counts since the last core reset, while its reset table clears it on `presetn`, as the RTL does. The bench does not check the value after `presetn` alone.
 - CI takes about 47 minutes cold, over the 20-minute aim, because placement takes about 25 minutes.

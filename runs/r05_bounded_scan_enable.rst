@@ -53,7 +53,14 @@ The worst hold endpoints are scan inputs. The first, ``u_axi_mgr/m_axi_araddr[13
 
 Global routing of the r04 database converged with no overflow after 14 extra iterations, at 32.85% of the derated resources. Before ``scan_en`` was buffered (the tree of r03), the router met it as one net of 17,730 pins.
 
+With global-route parasitics the picture of setup changes. Repair then fixed 302 slew and 2 capacitance violations with 498 buffers, and timing repair started from::
+
+    [INFO RSZ-0094] Found 897 endpoints with setup violations.
+           0* | ... | -200.468 |    -8246.5 |   -42921.0 |    897 | u_tile_buf/u_color_1_3/u_ram/wd_in[44]
+
+The worst endpoints are SRAM write-data pins, whose paths cross from the decompressor in the middle of the die to the macro row. Setup after placement (-24.24 ps with ideal clocks) and after the tree (+0.08 ps) used placement parasitics, which miss these wires by about 200 ps. This is the main open timing item, and the SRAM subtree, which clocked the macros about 20 ps ahead of the mean register arrival in r03 (400 ps against 422 ps at SS), costs those paths as much.
+
 What was not run
 ----------------
 
-Detailed routing, extraction and sign-off timing were not run. The global route's own timing repair had not finished when this record was written.
+Detailed routing, extraction and sign-off timing were not run. The global route's own timing repair was still running when this record was written, so its result is not recorded.

@@ -58,9 +58,16 @@ With global-route parasitics the picture of setup changes. Repair then fixed 302
     [INFO RSZ-0094] Found 897 endpoints with setup violations.
            0* | ... | -200.468 |    -8246.5 |   -42921.0 |    897 | u_tile_buf/u_color_1_3/u_ram/wd_in[44]
 
-The worst endpoints are SRAM write-data pins, whose paths cross from the decompressor in the middle of the die to the macro row. Setup after placement (-24.24 ps with ideal clocks) and after the tree (+0.08 ps) used placement parasitics, which miss these wires by about 200 ps. This is the main open timing item, and the SRAM subtree, which clocked the macros about 20 ps ahead of the mean register arrival in r03 (400 ps against 422 ps at SS), costs those paths as much.
+Timing repair at global route then met setup::
+
+        final |      10 |     436 |      148 |      2 |    47 |    +0.1% |    0.105 |    -1868.4 |        0.0 |      0 | u_tile_buf/u_color_1_2/u_ram/addr_in[5]
+    [INFO RSZ-0046] Found 2345 endpoints with hold violations.
+
+Hold repair on 2,345 endpoints (worst -65.45 ps, TNS -66,286 ps at its start) was still running when this record was written.
+
+The worst setup endpoints before repair were SRAM write-data pins, whose paths cross from the decompressor in the middle of the die to the macro row. Setup after placement (-24.24 ps with ideal clocks) and after the tree (+0.08 ps) used placement parasitics, which miss these wires by about 200 ps. The SRAM subtree, which clocked the macros about 20 ps ahead of the mean register arrival in r03 (400 ps against 422 ps at SS), costs those paths as much.
 
 What was not run
 ----------------
 
-Detailed routing, extraction and sign-off timing were not run. The global route's own timing repair was still running when this record was written, so its result is not recorded.
+Detailed routing, extraction and sign-off timing were not run. The global route's hold repair was still running when this record was written, so its result is not recorded.

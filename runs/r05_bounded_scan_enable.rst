@@ -63,7 +63,7 @@ Timing repair at global route then met setup::
         final |      10 |     436 |      148 |      2 |    47 |    +0.1% |    0.105 |    -1868.4 |        0.0 |      0 | u_tile_buf/u_color_1_2/u_ram/addr_in[5]
     [INFO RSZ-0046] Found 2345 endpoints with hold violations.
 
-Hold repair on 2,345 endpoints (worst -65.45 ps, TNS -66,286 ps at its start) was still running when this record was written.
+Hold repair on 2,345 endpoints (worst -100.19 ps, TNS -66,598 ps at its start) was still running when this record was written.
 
 The worst setup endpoints before repair were SRAM write-data pins, whose paths cross from the decompressor in the middle of the die to the macro row. Setup after placement (-24.24 ps with ideal clocks) and after the tree (+0.08 ps) used placement parasitics, which miss these wires by about 200 ps. The SRAM subtree, which clocked the macros about 20 ps ahead of the mean register arrival in r03 (400 ps against 422 ps at SS), costs those paths as much.
 

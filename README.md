@@ -58,7 +58,7 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 
 - Routing, GDS, the full sign-off run, the hand-off views and the project's checks on a routed database (approved cells, bands, clock, scan shift) have not been run. `signoff/pending` lists every sign-off check that fails for that reason.
 - Hold after the tree of run r05 is -61.03 ps at FF (TNS -497.8 ps), left by repair (RSZ-0064). The worst endpoint is the head of chain 14, whose `scan_in` budget counts from the mean clock arrival while the flop is clocked 80 ps later. Chain heads and tails must be picked among flops clocked near the mean, and the rest mended by an ECO.
-- With global-route parasitics, setup on r04's database read -200.47 ps before repair (897 endpoints, TNS -42,921 ps), the worst at SRAM write-data pins, and repair brought it to +0.105 ps with 148 buffers and 436 resized cells. Hold at global route (2,345 endpoints, worst -65.45 ps) was still being repaired when this was written.
+- With global-route parasitics, setup on r04's database read -200.47 ps before repair (897 endpoints, TNS -42,921 ps), the worst at SRAM write-data pins, and repair brought it to +0.105 ps with 148 buffers and 436 resized cells. Hold at global route (2,345 endpoints, worst -100.19 ps) was still being repaired when this was written.
 - The port registers of `bp_*` and `m_axi_*` are up to 61.3 ps from the mean clock arrival at SS after the tree of run r04, against 46.9 ps allowed.
 - `prs_axi_mgr` holds a second spill slot (`spill_pending`) that the sequencer never lets fill, so four branches of it are dead logic. It stays until the RTL is next changed for a report.
 - The interface note says `DONE_COUNT` counts since the last core reset, while its reset table clears it on `presetn`, as the RTL does. The bench does not check the value after `presetn` alone.

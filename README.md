@@ -62,4 +62,4 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 - The port registers of `bp_*` and `m_axi_*` are up to 61.3 ps from the mean clock arrival at SS after the tree of run r04, against 46.9 ps allowed.
 - `prs_axi_mgr` holds a second spill slot (`spill_pending`) that the sequencer never lets fill, so four branches of it are dead logic. It stays until the RTL is next changed for a report.
 - The interface note says `DONE_COUNT` counts since the last core reset, while its reset table clears it on `presetn`, as the RTL does. The bench does not check the value after `presetn` alone.
-- CI takes about 47 minutes cold, over the 20-minute aim, because placement takes about 25 minutes.
+- CI takes about 38 minutes cold (37 min 48 s for `.ci/run` on a clean clone of `daa49a3`), over the 20-minute aim, because placement takes about 22 minutes.

@@ -34,13 +34,13 @@ SIGNOFF_CONFIG := signoff/basilisk_prs.toml
 # A stage reruns only when the hash of its inputs changes: the files that it
 # reads, its own sections of config.mk, the ORFS arguments and the stamp of the
 # stage before it. The build folder outlives checkouts, so file dates mean
-# nothing here.
+# nothing here, and the checkout's own path is left out of the hash.
 config_sections = awk -v keep='|$(strip $(1))|' 'BEGIN { part = "TOP" } /^\# [A-Z ]+$$/ { part = substr($$0, 3) } index(keep, "|" part "|")' $(CONFIG)
 
 # $(1) stage, $(2) result, $(3) input files, $(4) config sections, $(5) stage before, $(6) commands
 define staged
 	@mkdir -p $(STAMPS)
-	@hash=$$( { cat $(3) /dev/null; $(call config_sections,$(4)); echo "$(ORFS_ARGS)"; \
+	@hash=$$( { cat $(3) /dev/null; $(call config_sections,$(4)); echo "$(subst $(PROJECT_DIR),.,$(ORFS_ARGS))"; \
 	  $(if $(5),cat $(STAMPS)/$(5).sha;) } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(2) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1).sha 2>/dev/null)" ]; then \
 	  echo "$(1): up to date ($${hash:0:12})"; \

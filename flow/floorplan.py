@@ -4,7 +4,7 @@ import re
 
 import openroad as ord
 
-UTILIZATION = 0.52          # cells of the synthesized netlist and macros over core
+CORE_ROWS = 634             # fixed at the RTL freeze, 263.25 x 175.5 um die
 ASPECT = 1.5                # die width over die height
 CORE_MARGIN = 2.16          # um, a whole number of rows and of M4 tracks
 ROUTE_SHARE = 0.6           # share of a channel's vertical tracks for macro pins
@@ -55,7 +55,10 @@ def bus_key(name):
     return (match.group(1), int(match.group(2))) if match else (name, 0)
 
 
-# OUTLINE FROM THE SYNTHESIZED NETLIST
+# OUTLINE
+# The outline was sized at the RTL freeze for 52% of the core, counting the
+# synthesized cells and the macros, and is fixed since. A later netlist
+# changes only the utilization printed below.
 cell_area = 0.0
 macro_area = 0.0
 macros = []
@@ -71,23 +74,12 @@ site = find_site(env["PLACE_SITE"])
 site_width = site.getWidth()
 row_height = site.getHeight()
 margin = to_dbu(CORE_MARGIN)
-needed = (cell_area + macro_area) / UTILIZATION
 
-best = None
-rows = 1
-while True:
-    core_height = rows * row_height
-    die_height = core_height + 2 * margin
-    die_width = to_dbu(ASPECT * um(die_height))
-    core_width = (die_width - 2 * margin) // site_width * site_width
-    utilization = (cell_area + macro_area) / (um(core_width) * um(core_height))
-    if best is None or abs(utilization - UTILIZATION) < abs(best[0] - UTILIZATION):
-        best = (utilization, die_width, die_height, core_width, core_height)
-    if utilization < UTILIZATION - 0.02:
-        break
-    rows += 1
-
-utilization, die_width, die_height, core_width, core_height = best
+core_height = CORE_ROWS * row_height
+die_height = core_height + 2 * margin
+die_width = to_dbu(ASPECT * um(die_height))
+core_width = (die_width - 2 * margin) // site_width * site_width
+utilization = (cell_area + macro_area) / (um(core_width) * um(core_height))
 # The core's corner sits on a common multiple of the site width and the M1,
 # M3 and M4 pitches, so every row and track starts alike.
 layer_pitches = [tech.getDB().getTech().findLayer(name).getPitch() for name in ("M1", "M3", "M4")]

@@ -139,7 +139,17 @@ The approved technology is built from the installed ASAP7 platform into run-time
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle whose core gives 52% utilization, counted as the standard-cell area of the synthesized netlist plus the macro area, over the core area. With 11,054 um2 of cells after scan replacement and 11,938 um2 of macros, the core is 258.5 x 170.9 um and the die 262.845 x 175.23 um (run r02). The outline is fixed at RTL freeze.
+The outline is a 3:2 rectangle whose core gives 52% utilization, counted as the standard-cell area of the synthesized netlist plus the macro area, over the core area. The RTL is frozen at commit ``65da2f6``, and the outline is fixed with it:
+
+========================  ==========================================
+die                       263.25 x 175.5 um, 46,200 um2
+core                      258.93 x 171.18 um (634 rows), 44,324 um2
+synthesized cells         11,096.8 um2
+macros                    11,938.1 um2
+utilization               51.97%
+========================  ==========================================
+
+Later RTL changes need a reason from a report, a review finding or a failing test, and they leave the outline as it is.
 
 - The ten macros stand in one row along the north edge, where there are no ports, unrotated.
 - They are grouped by position. The color macro of buffer 0 (mirrored, pins east) and that of buffer 1 (pins west) face one shared channel, for each position. The two mask macros are stacked in one 84 um column with their pins on one channel. Pairs stand back to back.

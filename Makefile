@@ -89,7 +89,7 @@ cts: place
 ROUTE_CORES := 10
 
 grt: cts
-	$(call staged,grt,$(RESULTS)/5_1_grt.odb,, \
+	$(call staged,grt,$(RESULTS)/5_1_grt.odb,flow/grt_pre.tcl, \
 	  ROUTING,cts, \
 	  $(ORFS) do-5_1_grt NUM_CORES=$(ROUTE_CORES) SKIP_REPORT_METRICS=1)
 

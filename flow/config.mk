@@ -56,9 +56,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 # again with the built tree, so that port budgets count from the real latency.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS = 1
-# One LVT buffer family, BUFx12 at the root. Levels are balanced so that the
-# branches behind the clock gates keep pace with the free ones.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+# One LVT buffer family, BUFx12 at the root. cts_post.tcl evens out the
+# free register tree against the branches behind the clock gates.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
@@ -68,6 +68,7 @@ export SETUP_SLACK_MARGIN = 0
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export OR_SEED = 7
 
 # FINISHING

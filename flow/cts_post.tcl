@@ -1,10 +1,64 @@
+# SRAM CLOCK PINS
+# The SRAMs get a small tree of their own, fed from the root net of the free
+# register tree: a BUFx12 at the middle of each half of the macro row and one
+# at each clock pin. They are then clocked about as early as the gated
+# registers that write them, which their 50 ps hold time needs.
+proc prs_new_buffer {name input x y} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst findITerm clk] getNet] eq "NULL"} {
+    set box [[$inst findITerm clk] getBBox]
+    lappend sram_pins [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+if {[llength $sram_pins] != 10} {
+  error "expected 10 SRAM clock pins off the tree, found [llength $sram_pins]"
+}
+
+set root [$block findNet clknet_0_clk_regs]
+if {$root eq "NULL"} {
+  error "the free register tree has no net clknet_0_clk_regs"
+}
+set sram_pins [lsort -integer -index 1 $sram_pins]
+set index 0
+foreach half [list [lrange $sram_pins 0 4] [lrange $sram_pins 5 9]] side {west east} {
+  set x 0
+  set y 0
+  foreach pin $half {
+    incr x [lindex $pin 1]
+    incr y [lindex $pin 2]
+  }
+  set middle [prs_new_buffer sram_clkbuf_$side $root [expr {$x / 5}] [expr {$y / 5}]]
+  foreach pin $half {
+    lassign $pin inst_name pin_x pin_y
+    set net [prs_new_buffer sram_clkbuf_$index $middle $pin_x $pin_y]
+    [[$block findInst $inst_name] findITerm clk] connect $net
+    puts "cts_post: $inst_name clk from sram_clkbuf_$index behind sram_clkbuf_$side"
+    incr index
+  }
+}
+source [file join [file dirname [info script]] lvt_tree.tcl]
+prs_lvt_clock_trees {clk pclk}
+
 # REGISTER TREE LATENCY
 # The tree builder puts delay buffers ahead of the free register tree to
-# match the subtrees behind the clock gates, and can overshoot by a buffer
-# (run r06: free registers 18.5 ps after the gated ones on average at SS,
-# with 31 ps a buffer). Buffers are taken off the end of that chain while
-# the two means come closer. The cut part of the chain then clocks only the
-# SRAMs, which keep their place in time against the registers that write them.
+# match the subtrees behind the clock gates. The SRAM subtree then loads
+# that tree's root net, which left the free registers 43 ps after the gated
+# ones on average at SS (run r06), about one and a half buffers. Whole
+# buffers are taken off the end of the chain while the two means come closer.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -74,7 +128,6 @@ lassign [prs_register_means] gated_mean free_mean
 puts "cts_post: [llength $delay_chain] delay buffers ahead of the free register tree"
 puts [format "cts_post: mean clock arrival at SS %.1f ps gated, %.1f ps free" $gated_mean $free_mean]
 
-set sram_feed [$block findNet clknet_0_clk_regs]
 if {[llength $delay_chain] > 0} {
   set chain_start [get_property [get_pins [[lindex $delay_chain 0] getName]/A] arrival_max_rise]
   set chain_end [get_property [get_pins [[lindex $delay_chain end] getName]/Y] arrival_max_rise]
@@ -82,69 +135,18 @@ if {[llength $delay_chain] > 0} {
   set cut [expr {min([llength $delay_chain], max(0, round(($free_mean - $gated_mean) / $step)))}]
   puts [format "cts_post: %.1f ps a delay buffer, %d taken off the free register tree" $step $cut]
   if {$cut > 0} {
-    set first_cut [lindex $delay_chain end-[expr {$cut - 1}]]
-    set sram_feed [[[lindex $delay_chain end] findITerm Y] getNet]
+    set removed [lrange $delay_chain end-[expr {$cut - 1}] end]
     set regs_input [$regs_root findITerm A]
     $regs_input disconnect
-    $regs_input connect [[$first_cut findITerm A] getNet]
+    $regs_input connect [[[lindex $removed 0] findITerm A] getNet]
+    foreach buffer $removed {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
   }
 }
 
-# SRAM CLOCK PINS
-# The SRAMs get a small tree of their own, fed from the end of the delay
-# chain, or from the free tree's root net when nothing was cut: a BUFx12 at
-# the middle of each half of the macro row and one at each clock pin. They
-# are then clocked about as early as the gated registers that write them,
-# which their 50 ps hold time needs.
-proc prs_new_buffer {name input x y} {
-  set block [ord::get_db_block]
-  set net [odb::dbNet_create $block ${name}_clk]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $net
-}
-
-set block [ord::get_db_block]
-set sram_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst findITerm clk] getNet] eq "NULL"} {
-    set box [[$inst findITerm clk] getBBox]
-    lappend sram_pins [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
-      [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-}
-if {[llength $sram_pins] != 10} {
-  error "expected 10 SRAM clock pins off the tree, found [llength $sram_pins]"
-}
-
-set root $sram_feed
-if {$root eq "NULL"} {
-  error "the free register tree has no net clknet_0_clk_regs"
-}
-set sram_pins [lsort -integer -index 1 $sram_pins]
-set index 0
-foreach half [list [lrange $sram_pins 0 4] [lrange $sram_pins 5 9]] side {west east} {
-  set x 0
-  set y 0
-  foreach pin $half {
-    incr x [lindex $pin 1]
-    incr y [lindex $pin 2]
-  }
-  set middle [prs_new_buffer sram_clkbuf_$side $root [expr {$x / 5}] [expr {$y / 5}]]
-  foreach pin $half {
-    lassign $pin inst_name pin_x pin_y
-    set net [prs_new_buffer sram_clkbuf_$index $middle $pin_x $pin_y]
-    [[$block findInst $inst_name] findITerm clk] connect $net
-    puts "cts_post: $inst_name clk from sram_clkbuf_$index behind sram_clkbuf_$side"
-    incr index
-  }
-}
-source [file join [file dirname [info script]] lvt_tree.tcl]
-prs_lvt_clock_trees {clk pclk}
 global_connect
 detailed_placement
 

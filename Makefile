@@ -119,11 +119,16 @@ views: final
 	  cp $(RESULTS)/6_final.sdc $(HANDOFF)/basilisk_prs.sdc)
 
 # SIGN-OFF
+# Every check runs even when an earlier one fails, and the target fails if
+# any did. The clock check reads the parasitics that the sign-off run writes.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory check-cells
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory checks
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
+	$(MAKE) --no-print-directory check-cells || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \
+	exit $$status
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan \

@@ -240,7 +240,7 @@ apb_pready       out   1
 apb_pslverr      out   1
 ================ ===== ===== ====================================
 
-Accesses take two cycles, with ``apb_pready`` high in the access phase, except while the APB logic is held in reset, when it is low. An address outside the map answers with ``apb_pslverr`` high, reads 0 and changes nothing. Writes to read-only fields are ignored.
+Accesses take two cycles, with ``apb_pready`` high in the access phase, except while the APB logic is held in reset, when it is low. An address outside the map answers with ``apb_pslverr`` high, reads 0 and changes nothing. Writes to read-only fields are ignored. A core reset alone does not clear ``DONE_COUNT``, which goes on counting the responses sent after it. Responses sent within the lag of the status crossing before a core reset is asserted, or while it is applied, may be missing from ``DONE_COUNT``, because the core reset discards a count that is still on its way to the APB side.
 
 ======= ============ ====== ======================================================== ===========
 offset  register     access fields                                                   reset
@@ -255,7 +255,8 @@ offset  register     access fields                                              
 0x024   ERROR        RW1C   0 AXI write error, 1 AXI read error, 2 format error,     0
                             3 bad command
 0x028   ERR_TILE     RO     15:0 tile of the latest error, 17:16 its op              0
-0x02C   DONE_COUNT   RO     15:0 responses sent since the last core reset, wrapping  0
+0x02C   DONE_COUNT   RO     15:0 responses sent since the last APB reset,            0
+                            wrapping at 65,536
 ======= ============ ====== ======================================================== ===========
 
 Configuration and status crossing

@@ -28,7 +28,7 @@ The scoreboard follows the block through its ports:
 - **Arbiter state.** Write registers, mask lines, their dirty state and line order are modelled exactly from reset. Where the interface leaves a detail open the bench keeps a lower and an upper bound instead: two lines allocated by one request, an eviction of a line that the same request uses, a hand-over (lines invalidated), or a dirty line that may have been written back in a free cycle. A quad not used since the reset always misses, and after enough free cycles no line is dirty, so the bounds stay tight.
 - **AXI.** Each write burst is matched to the spill of its slot, each read burst to the refill of its slot. Burst lengths, 128-byte and 512-byte boundaries, burst order, header last, ``AxCACHE`` and ``AxPROT``, every W beat and strobe against the slot image, and every R beat against the record that the refill must return are checked. The ordering rules on one tile are checked at each address: no read of a slot before every B of an older spill of the tile, no write before the last read beat of an older refill, no write before the last B of an older spill. After a refill's first error beat no read address may be presented. An ``ARVALID`` that rises at the edge of the error beat is allowed, because the block cannot have seen the error when it set it and may not withdraw it.
 - **Configuration.** Every value the APB registers have held is kept with the time its write completed. A command may use any value from the last one that has surely crossed (12 ``pclk`` cycles and two ``clk`` cycles) to the newest, and must keep the one it took for every burst.
-- **Status.** After the crossing time ``STATUS``, ``ERROR``, ``ERR_TILE`` and ``DONE_COUNT`` must equal the bench's values. Polled reads are also checked while events cross: ``ERR_TILE`` must hold the op and tile of one error response (or its reset value), never the tile of one and the op of another, and ``DONE_COUNT`` must lie between the responses sent a crossing time and two ``pclk`` cycles before the read and those sent by its end.
+- **Status.** After the crossing time ``STATUS``, ``ERROR``, ``ERR_TILE`` and ``DONE_COUNT`` must equal the bench's values. Polled reads are also checked while events cross: ``ERR_TILE`` must hold the op and tile of one error response (or its reset value), never the tile of one and the op of another, and ``DONE_COUNT`` must lie between the responses sent a crossing time and two ``pclk`` cycles before the read and those sent by its end. The count starts at the last ``presetn``. A response sent within that window before ``presetn``, or while it is applied, may or may not be counted, so it only widens the bound. The same holds for a response sent within the crossing time before ``rst_n`` falls, or while ``rst_n`` is low, because the core reset may discard its count. Every response after the release of ``rst_n`` must be counted.
 - **Resets.** From the third edge of a reset to the third edge after it, every ready and valid of the domain must be low. At the third edge of ``rst_n`` the bench drops its commands, reads and AXI bursts, frees both buffers and marks the slots of unfinished spills as unknown.
 - **Commands.** Responses come in acceptance order with the expected op, tile, buffer, status and beats. No command is accepted while ``ENABLE`` is surely 0 at the core side, no fifth command while four are running, no fifth ``SPILL`` while four are in flight.
 
@@ -81,10 +81,10 @@ All runs together take about 6.3 s on Verilator (measured by the sign-off's benc
      - Reset values, every field, read-only fields, unmapped addresses, ``STATUS`` with a command pending, a BASE change between commands and during a spill, ``ENABLE`` cleared during traffic, RW1C, ``ERR_TILE`` and ``DONE_COUNT``. Then a spill error and a reserved-op error released 1 to 91 cycles apart (16 steps of 6 cycles, longer than a status transfer) under polled ``ERR_TILE`` and ``DONE_COUNT`` reads, and 96 reserved ops back to back, so error events meet the cycle in which status is sent.
      - APB registers and the crossing
    * - ``test=reset``
-     - ``rst_n`` alone in mid-burst on W, mid-refill and mid-blend, ``presetn`` alone with a spill running and an APB write started in the reset, and both together, each at 8 cycles of its clock, with an access on every port from the first cycle after.
+     - ``rst_n`` alone in mid-burst on W, mid-refill and mid-blend, ``presetn`` alone with a spill running and an APB write started in the reset, and both together, each at 8 cycles of its clock, with an access on every port from the first cycle after. ``DONE_COUNT`` is read a crossing time after each ``presetn`` case and starts again from 0. A last ``rst_n`` alone follows a response at once, and the count must then hold every earlier response since ``presetn`` and every later one.
      - resets, finding 4
    * - ``test=reset_sweep``
-     - A new ``BASE_LO``, then ``rst_n``, ``presetn`` or both after 0 to 127 ``clk`` cycles or 0 to 13 ``pclk`` cycles, then a refill that must use it.
+     - A new ``BASE_LO``, then ``rst_n``, ``presetn`` or both after 0 to 127 ``clk`` cycles or 0 to 13 ``pclk`` cycles, then a refill that must use it. ``DONE_COUNT`` is polled after each refill, so a reset that meets a status transfer may lose only the responses that the status bound leaves open.
      - resets in every cycle of a crossing
    * - ``test=sequencer``
      - The six bench cases of the sequencer model's counterexamples, including the sweeps over the header B of a spill and over the last R beat of a refill.
@@ -119,12 +119,11 @@ The bench takes the readings below, which the interface note now states, and kee
 - A command counts as running until its work is seen to be done (its last B, or ``bp_buf_owned`` rising), so one that only waits for its response to be taken does not count against the four.
 - A freed buffer keeps its content, so a second spill of it writes the same record.
 - Only the strobed words of a slot are defined. A refill's beats are compared on those words.
-- ``DONE_COUNT`` counts responses since the last core reset. After ``presetn`` alone the interface note gives it both that count and its reset value, so the bench reads it only after a core reset.
 
 Coverage, mutants and gate runs
 -------------------------------
 
-The sign-off's coverage check runs all twelve runs with line coverage. The figures below are from that check.
+The sign-off's coverage check runs all twelve runs with line coverage. The figures below and the mutant figures are from ``signoff run signoff/basilisk_prs.toml --only bench,coverage,mutants``.
 
 ========== ===================== =====
 measure    covered               bar

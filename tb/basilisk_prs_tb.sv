@@ -449,8 +449,15 @@ module basilisk_prs_tb;
   burst_record_t response_order [$];
   burst_record_t read_burst_order [$];
   logic w_mid_burst = 1'b0;
-  int responses_since_reset = 0;
-  real response_times [$];           // responses since the last core reset
+
+  typedef struct {
+    real sent;
+    logic may_be_lost;               // near or in a core reset, so possibly never counted
+  } response_time_t;
+
+  response_time_t response_times [$];  // responses that DONE_COUNT may hold
+  real done_counted_from = 0.0;      // responses from here on must be counted
+  int done_count_missing = 0;        // responses already reported missing from DONE_COUNT
   logic error_pairs [logic [17:0]];  // {op, tile} of every error response
   longint axi_transfers = 0;
   longint blend_answers = 0;
@@ -1290,6 +1297,7 @@ module basilisk_prs_tb;
     int expected_status;
     int length;
     logic [3:0] error_bit;
+    response_time_t response;
     while (next_response < cmds.size() && cmds[next_response].dropped) begin
       next_response++;
     end
@@ -1352,8 +1360,12 @@ module basilisk_prs_tb;
     cmds[id].response_edge = edge_number;
     cmds[id].response_status = tl_rsp_status;
     responses_seen++;
-    responses_since_reset++;
-    response_times.push_back($realtime);
+
+    // The simulator rounds a real member of an assignment pattern to an
+    // integer, so the fields are set one by one.
+    response.sent = $realtime;
+    response.may_be_lost = !rst_n;
+    response_times.push_back(response);
 
     if ((cmds[id].op == OP_REFILL || cmds[id].op == OP_CLEAR) && int'(tl_rsp_status) == 0 && cmds[id].rise_edge < 0) begin
       cmds[id].handback_deadline = edge_number + 64;
@@ -1812,8 +1824,6 @@ module basilisk_prs_tb;
       shadow_known[buffer] = 1'b0;
     end
     rsp_waiting = 1'b0;
-    responses_since_reset = 0;
-    response_times.delete();
   endfunction
 
   function automatic void check_quiet();
@@ -2052,15 +2062,24 @@ module basilisk_prs_tb;
     low = 0;
     high = 0;
     foreach (response_times[index]) begin
-      if (response_times[index] <= oldest) begin
+      if (response_times[index].sent >= done_counted_from && response_times[index].sent <= oldest
+          && !response_times[index].may_be_lost) begin
         low++;
       end
-      if (response_times[index] <= done) begin
+      if (response_times[index].sent <= done) begin
         high++;
       end
     end
+
+    // A wrong count is reported once. Later reads are checked against the
+    // count that was read, until the next presetn.
+    low -= done_count_missing;
+    high -= done_count_missing;
     if (int'(data) < low || int'(data) > high) begin
-      fail($sformatf("DONE_COUNT reads %0d, the responses sent were %0d within the lag and %0d now", data, low, high));
+      fail($sformatf("DONE_COUNT reads %0d, the responses sent were %0d within the lag and %0d now%s", data,
+                     low + done_count_missing, high + done_count_missing,
+                     done_count_missing == 0 ? "" : $sformatf(", %0d of them already reported", done_count_missing)));
+      done_count_missing += int'(data) < low ? low - int'(data) : high - int'(data);
     end
   endfunction
 
@@ -2101,7 +2120,9 @@ module basilisk_prs_tb;
     end
   endfunction
 
-  function automatic void apb_model_reset(input real released);
+  // A response sent within the status lag before presetn, or while it is
+  // applied, may or may not be counted after it, so it only widens the bound.
+  function automatic void apb_model_reset(input real asserted, input real released);
     reg_ctrl = '0;
     reg_base_lo = '0;
     reg_base_hi = '0;
@@ -2109,6 +2130,23 @@ module basilisk_prs_tb;
     expected_error = '0;
     expected_err_tile = '0;
     record_config(released);
+    while (response_times.size() > 0 && response_times[0].sent < asserted - crossing_time() - 2.0 * pclk_period) begin
+      void'(response_times.pop_front());
+    end
+    done_counted_from = released + 3.0 * pclk_period;
+    done_count_missing = 0;
+  endfunction
+
+  // A core reset drops a count that has not yet crossed to the APB side,
+  // so the responses sent within the lag before it, and those sent while it
+  // is applied, give only the upper bound of DONE_COUNT.
+  function automatic void mark_lost_responses(input real asserted);
+    for (int index = response_times.size() - 1; index >= 0; index--) begin
+      if (response_times[index].sent < asserted - crossing_time()) begin
+        break;
+      end
+      response_times[index].may_be_lost = 1'b1;
+    end
   endfunction
 
   // RESET PULSES
@@ -2119,6 +2157,7 @@ module basilisk_prs_tb;
     @(negedge clk);
     #(clk_period * 0.1);
     rst_n = 1'b0;
+    mark_lost_responses($realtime);
     repeat (edges) @(posedge clk);
     @(negedge clk);
     #(clk_period * 0.1);
@@ -2126,14 +2165,16 @@ module basilisk_prs_tb;
   endtask
 
   task automatic pulse_apb_reset(input int edges);
+    real asserted;
     @(negedge pclk);
     #(pclk_period * 0.1);
     presetn = 1'b0;
+    asserted = $realtime;
     repeat (edges) @(posedge pclk);
     @(negedge pclk);
     #(pclk_period * 0.1);
     presetn = 1'b1;
-    apb_model_reset($realtime);
+    apb_model_reset(asserted, $realtime);
   endtask
 
   // TEST HELPERS
@@ -2925,10 +2966,17 @@ module basilisk_prs_tb;
     rsp_ready_percent = 0;
   endtask
 
+  task automatic check_done_count();
+    #(crossing_time());
+    apb_poll(REG_DONE_COUNT, POLL_DONE_COUNT);
+    apb_sync();
+  endtask
+
   task automatic check_status_idle();
     #(crossing_time());
     apb_expect(REG_STATUS, 32'h20 | 32'(bp_buf_owned));
-    apb_expect(REG_DONE_COUNT, 32'(responses_since_reset % 65536));
+    apb_poll(REG_DONE_COUNT, POLL_DONE_COUNT);
+    apb_sync();
   endtask
 
   task automatic wait_reads_drained();
@@ -3523,6 +3571,7 @@ module basilisk_prs_tb;
     apb_expect(REG_AXI_ATTR, ATTR_RESET);
     apb_expect(REG_ERROR, 32'h0);
     apb_sync();
+    check_done_count();
 
     // presetn alone, then an APB access, a command and a blend request in the first cycle after it
     fork
@@ -3536,6 +3585,7 @@ module basilisk_prs_tb;
       end
     join
     wait_cycles(300);
+    check_done_count();
     configure(BASE_DEFAULT, ATTR_DEFAULT);
     wait_command(first);
     wait_owned(0);
@@ -3548,6 +3598,7 @@ module basilisk_prs_tb;
     wait_command(second);
     wait_owned(0);
     read_back(1'b0);
+    check_done_count();
 
     // both resets together, in mid-traffic
     slot = load_case(CASE_HALF);
@@ -3580,6 +3631,16 @@ module basilisk_prs_tb;
     wait_owned(1);
     wait_blend_idle();
     read_back(1'b1);
+    quiesce();
+    check_status_idle();
+
+    // rst_n alone right after a response, with a command behind it
+    id = issue(OP_CLEAR, 16'h0, 1'b0);
+    wait_command(id);
+    pulse_core_reset(8);
+    first = issue(OP_CLEAR, 16'h0, 1'b1);
+    wait_command(first);
+    wait_owned(1);
     quiesce();
     check_status_idle();
   endtask
@@ -3638,6 +3699,7 @@ module basilisk_prs_tb;
         if (cmds[id].config_used < 0 || configs[cmds[id].config_used].base[31:0] != value) begin
           fail($sformatf("after reset kind %0d at step %0d the refill did not use BASE_LO %h", kind, step, value));
         end
+        apb_poll(REG_DONE_COUNT, POLL_DONE_COUNT);
       end
     end
     read_back(1'b0);

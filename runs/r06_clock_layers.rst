@@ -43,7 +43,45 @@ M4 is the only horizontal layer of the platform's clock range below M6, and the 
 
 Setting ``MIN_CLK_ROUTING_LAYER`` for the global-route step alone changed nothing, because the floorplan step stores the routing layers in the database. The range is now set in a hook ahead of global routing (``flow/grt_pre.tcl``).
 
-A tree with ``-macro_clustering_max_diameter 40`` (the tool picked 168 um) gave 28 clusters of clock gates for 26 and left the arbiter's branch as late (669 ps at SS), so it was not kept. The tree builder's delay buffers ahead of the free register tree left the free registers 18.5 ps behind the gated ones on average. ``cts_post.tcl`` now takes whole buffers off that chain while the means come closer (one buffer of 31.2 ps, leaving 6.3 ps).
+A tree with ``-macro_clustering_max_diameter 40`` (the tool picked 168 um) gave 28 clusters of clock gates for 26 and left the arbiter's branch as late (669 ps at SS), so it was not kept.
+
+The SRAM subtree hangs on the root net of the free register tree and slows that whole tree. In the first start of r06 the free registers were 14.5 ps behind the gated ones on average before the subtree was added and 44.2 ps after it. ``cts_post.tcl`` now counts this on the finished tree and takes whole delay buffers off the chain that the tree builder put ahead of the free tree (commit ``416e7b8``)::
+
+    cts_post: 5 delay buffers ahead of the free register tree
+    cts_post: mean clock arrival at SS 426.5 ps gated, 470.7 ps free
+    cts_post: 29.7 ps a delay buffer, 1 taken off the free register tree
+    cts_post: mean clock arrival at SS 426.5 ps gated, 447.5 ps free
+
+Run r06
+-------
+
+Commit ``416e7b8`` from the placed database of r05's netlist (unchanged RTL, floorplan and placement scripts), 4 threads to the tree and 10 from global routing on.
+
+Clock tree, placement parasitics (``4_1_cts.log``)::
+
+    [INFO RSZ-0094] Found 109 endpoints with setup violations.
+    [INFO RSZ-0046] Found 3807 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 5259 hold buffers.
+    worst slack max 0.03
+    worst slack min 9.57
+
+``make check-clock`` on that database, placement parasitics::
+
+    SS     clk   bp_*          925    429.3    413.7    481.5     67.8      48.7     46.9  OVER
+    SS     clk   m_axi_*      1410    424.2    407.0    480.1     73.1      47.3     46.9  OVER
+
+Global route (``5_1_grt.log``), 0 overflow at 33.02% of the derated resources and 1,146,175 um, then repair with global-route parasitics::
+
+    [INFO RSZ-0094] Found 794 endpoints with setup violations.
+           0* | ... | -219.139 |    -6034.3 |   -25777.2 |    794 | u_tile_buf/u_color_1_2/u_ram/addr_in[0]
+        final | ... |    0.345 |    -1817.5 |        0.0 |      0 | u_tile_buf/u_color_1_3/u_ram/wd_in[120]
+    [INFO RSZ-0046] Found 1300 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -119.310 | -25390.125 | u_bank_arb/gen_write_reg[1].color[59]$_DFF_P_/SI
+        final |       0 |      22 |            0 |    +1.1% | -38.470 | -77.660 | u_bank_arb/gen_write_reg[1].color[59]$_DFF_P_/SI
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    Took 4095 seconds: repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
+
+Hold repair at global route took 68 minutes of the stage's 105.
 
 What was not run
 ----------------

@@ -1,6 +1,9 @@
 include = "signoff/basilisk_prs.limits.toml"
 design = "design.json"
 
+# The flat block has about 100,000 instances after routing.
+patience = 4
+
 [files]
 synth = "build/flow/results/asap7/basilisk_prs/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/basilisk_prs/base/6_final.odb"

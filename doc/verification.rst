@@ -158,8 +158,9 @@ target              fails on                                       planted fault
                     payload unknown while its valid is high
 ``scan-shift-sim``  a chain that drops or corrupts a bit           a cut scan input, an open scan enable       16 of 16 chains on r02
 ``check-bands``     a block shape on M7 inside a reserved band     an M7 wire and a supply strap in bands      clean on r02
-``check-clock``     port registers farther from the mean clock     an unparsed report line, a register moved   fails on r04 (61.3 ps at
-                    arrival than 5% of the period                  10 ns late                                  SS against 46.9 ps)
+``check-clock``     port registers farther from the mean clock     an unparsed report line, a register moved   fails on r06 after the
+                    arrival than 5% of the period                  10 ns late                                  tree (48.7 ps at SS
+                                                                                                               against 46.9 ps)
 =================== ============================================== =========================================== =========================
 
 The SDC sets no ``set_max_transition -clock_path``, so the clock-path slew script that such a limit calls for is not written. Clock slew is judged by the sign-off's electrical check against Liberty's limits.

@@ -11,6 +11,7 @@ r02   ``eebc591``            placement    +43.26    0          not run  not run 
 r03   ``216ef37``            clock tree   -45.75    -69.02     +6.17    not run    none  77,671      13,470     ``r03_clock_tree.rst``
 r04   ``65da2f6``            clock tree   +0.27     0          -36.65   not run    none  78,087      13,540     ``r04_scan_enable_and_gate.rst``
 r05   ``37bf1ee``            clock tree   +0.08     0          -61.03   0 (r04 db) none  78,087      not read   ``r05_bounded_scan_enable.rst``
+r06   ``416e7b8``            global route +0.345    0          -38.47   0          none  78,087      13,552     ``r06_clock_layers.rst``
 ===== ====================== ============ ========= ========== ======== ========== ===== =========== ========== ==========================
 
-Cells are counted at synthesis. Hold is not judged before the clock tree. Slack after the clock tree is from placement parasitics with propagated clocks, hold at FF. Global routing was not run on these, and no DRC deck was run.
+Cells are counted at synthesis. Hold is not judged before the clock tree. Slack after the clock tree is from placement parasitics with propagated clocks, at global route from global-route parasitics, hold at FF. r06's area is read after the tree. No DRC deck was run.

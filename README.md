@@ -8,27 +8,27 @@ The picture is the design of run r04 after the clock tree, drawn by `make pictur
 
 ## Status
 
-The design has been through the clock tree at the real clock, with setup met and hold short by 61.03 ps. Global routing of r04's database converged with no overflow. Routing, GDS and the full sign-off have not been run yet, so the block is **not signed off**, and the RTL is not frozen.
+The RTL is frozen at `65da2f6` and the outline is fixed. Run r06 (`416e7b8`) went through the clock tree and global routing with setup met and no overflow, and was in detailed routing when this was written. GDS, the full sign-off run and the project's checks on a routed database have not been run yet, so the block is **not signed off**.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 937.5 ps | +0.08 ps setup slack after the clock tree, placement parasitics | r05, `37bf1ee` |
-| hold at FF | met | -61.03 ps and TNS -497.8 ps after the clock tree, left by repair, worst at scan-chain heads | r05, `37bf1ee` |
-| clock at the port registers | within 5% of the period of the mean | up to 61.3 ps off at SS (limit 46.9 ps) | r04, `make check-clock` |
-| spill of a 2:1 tile | at most 300 cycles | 293 | bench `test=workload`, `65da2f6` |
-| refill of a 2:1 tile | at most 300 cycles | 291 | bench `test=workload`, `65da2f6` |
-| spill of a raw tile | at most 600 cycles | 557 | bench `test=workload`, `65da2f6` |
-| refill of a raw tile | at most 600 cycles | 562 | bench `test=workload`, `65da2f6` |
-| outline | 3:2 at 52% starting utilization | 263.25 x 175.5 um die, 57.48% after the tree (not fixed until the RTL freeze) | r04 |
-| instances | about 50,000 | 78,087 cells at synthesis, 92,199 instances after the tree | r04 |
+| core clock at SS, 5% OCV | 937.5 ps | +0.345 ps setup slack after repair at global route (global-route parasitics) | r06, `416e7b8` |
+| hold at FF | met | -38.47 ps, TNS -77.66 ps after repair at global route, left by repair (RSZ-0064) | r06, `416e7b8` |
+| clock at the port registers | within 5% of the period of the mean | up to 48.7 ps (`bp_*`) and 47.3 ps (`m_axi_*`) off at SS after the tree, placement parasitics (limit 46.9 ps) | r06, `make check-clock` |
+| spill of a 2:1 tile | at most 300 cycles | 293 | bench `test=workload`, `64d63fb` |
+| refill of a 2:1 tile | at most 300 cycles | 291 | bench `test=workload`, `64d63fb` |
+| spill of a raw tile | at most 600 cycles | 557 | bench `test=workload`, `64d63fb` |
+| refill of a raw tile | at most 600 cycles | 562 | bench `test=workload`, `64d63fb` |
+| outline | 3:2 at 52% starting utilization | 263.25 x 175.5 um die, 51.97% from the synthesized netlist, 57.51% after the tree | fixed at `5650d93`, r06 |
+| instances | about 50,000 | 78,087 cells at synthesis, 90,243 cells in the detailed placement after global route | r04, r06 |
 | SLVT share | at most 28% | 15.7% of logic instances after the tree, no SLVT on the clock trees | r04, `check_cells.py` |
-| reserved M7 | a third of the tracks | 1,372 of 4,107 tracks in four bands | r02 |
-| coverage | 90% of lines and branches | 99.4% of lines (1,400 of 1,408), 99.1% of branches (546 of 551) | `signoff --only coverage`, `65da2f6` RTL |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught | `signoff --only mutants`, `65da2f6` RTL |
+| reserved M7 | a third of the tracks | 1,372 of 4,113 tracks in four bands | r06 plan |
+| coverage | 90% of lines and branches | 99.4% of lines (1,400 of 1,408), 99.1% of branches (546 of 551) | `signoff --only coverage`, `64d63fb` |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught | `signoff --only mutants`, `64d63fb` |
 | gate-level bench | every run on both netlists | synthesized netlist: 12 runs from three random starts and all ones pass; final netlist not built | `signoff --only gatesim` |
 | static IR drop | 2% per rail | not run | |
-| global route | no overflow | 0 overflow, 32.85% of derated resources, 1,143,347 um | r05 (on r04's database) |
-| DRC, LVS, antennas | clean | not run | |
+| global route | no overflow | 0 overflow, 33.02% of derated resources, 1,146,175 um | r06, `416e7b8` |
+| DRC, LVS, antennas | clean | not run (detailed routing in progress) | |
 
 The planned 50,000 instances were an estimate; the specification now carries the synthesized size.
 
@@ -56,10 +56,10 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 
 ## Open items
 
-- Routing, GDS, the full sign-off run, the hand-off views and the project's checks on a routed database (approved cells, bands, clock, scan shift) have not been run. `signoff/pending` lists every sign-off check that fails for that reason.
-- Hold after the tree of run r05 is -61.03 ps at FF (TNS -497.8 ps), left by repair (RSZ-0064). The worst endpoint is the head of chain 14, whose `scan_in` budget counts from the mean clock arrival while the flop is clocked 80 ps later. Chain heads and tails must be picked among flops clocked near the mean, and the rest mended by an ECO.
-- With global-route parasitics, setup on r04's database read -200.47 ps before repair (897 endpoints, TNS -42,921 ps), the worst at SRAM write-data pins, and repair brought it to +0.105 ps with 148 buffers and 436 resized cells. Hold at global route (2,345 endpoints, worst -100.19 ps) was still being repaired when this was written.
-- The port registers of `bp_*` and `m_axi_*` are up to 61.3 ps from the mean clock arrival at SS after the tree of run r04, against 46.9 ps allowed.
-- `prs_axi_mgr` holds a second spill slot (`spill_pending`) that the sequencer never lets fill, so four branches of it are dead logic. It stays until the RTL is next changed for a report.
-- The interface note says `DONE_COUNT` counts since the last core reset, while its reset table clears it on `presetn`, as the RTL does. The bench does not check the value after `presetn` alone.
-- CI takes about 38 minutes cold (37 min 48 s for `.ci/run` on a clean clone of `daa49a3`), over the 20-minute aim, because placement takes about 22 minutes.
+- Detailed routing, GDS, the full sign-off run, the hand-off views and the project's checks on a routed database (approved cells, bands, clock, scan shift) have not been run to the end. `signoff/pending` lists every sign-off check that fails for that reason.
+- Hold at global route is short by 38.47 ps (TNS -77.66 ps) on a few endpoints that repair left (RSZ-0064), the worst at the scan input of `u_bank_arb/gen_write_reg[1].color[59]`. They must be mended by an ECO on the routed database. Hold repair at global route took 68 minutes on 1,300 endpoints.
+- The port registers of `bp_*` and `m_axi_*` are up to 48.7 and 47.3 ps from the mean clock arrival at SS after the tree of run r06, against 46.9 ps allowed. The late ones are clocked through the macro channels.
+- `prs_axi_mgr` holds a second spill slot (`spill_pending`) that the sequencer never lets fill, so four branches of it are dead logic. The RTL is frozen, so it stays, listed here.
+- The bench allows a core reset to drop responses sent up to 12 `pclk` and two `clk` cycles before it from `DONE_COUNT`, slightly more than the 12 `pclk` cycles of the status lag that the interface note gives.
+- `DONE_COUNT` wrapping at 65,536 responses is not exercised.
+- CI reuses the build folder's unchanged stages, since stage hashes no longer include the checkout's path: `.ci/run` on a clean clone of `b584cac` took 11 min 34 s with synthesis, floorplan and placement taken from the build folder. From an empty build folder it takes about 38 minutes (37 min 48 s on a clean clone of `daa49a3`), over the 20-minute aim, because placement takes about 22 minutes.

@@ -1,4 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+
+# The timing model must not count the driving cell that the block's SDC puts
+# on every input, since the top drives the ports with its own cells. It
+# would add about 25 ps to every arc from the clock port, so
+# set_driving_cell is ignored while the SDC is read.
+rename set_driving_cell prs_set_driving_cell
+proc set_driving_cell {args} {}
 load_design 6_final.odb 6_final.sdc
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]

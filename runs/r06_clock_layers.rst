@@ -86,4 +86,12 @@ Hold repair at global route took 68 minutes of the stage's 105.
 What was not run
 ----------------
 
-The three comparison routes had no repair and no detailed routing. Setup before repair is not compared, since the data nets were not yet buffered for the routed wires.
+The three comparison routes had no repair and no detailed routing. Setup before repair is not compared between them, since the data nets were not yet buffered for the routed wires.
+
+Detailed routing of r06 started at 21:52 and was still running when this record was written. Its first pass took about 55 minutes and left 29,741 violations for the later passes::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 90% with 29741 violations.
+        elapsed time = 00:52:31, memory = 36335.35 (MB).
+
+GDS, extraction, the sign-off run and the project's checks on the routed database were therefore not reached. ``make check-clock`` ran on the database after the tree only.

@@ -94,8 +94,8 @@ grt: cts
 	  $(ORFS) do-5_1_grt NUM_CORES=$(ROUTE_CORES) SKIP_REPORT_METRICS=1)
 
 route: grt
-	$(call staged,route,$(RESULTS)/5_route.odb,, \
-	  ROUTING,grt, \
+	$(call staged,route,$(RESULTS)/5_route.odb,flow/route_pre.tcl, \
+	  ROUTING|DETAILED ROUTING,grt, \
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) SKIP_REPORT_METRICS=1)
 
 final: route

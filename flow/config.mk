@@ -71,5 +71,8 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export OR_SEED = 7
 
+# DETAILED ROUTING
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -83,6 +83,28 @@ Global route (``5_1_grt.log``), 0 overflow at 33.02% of the derated resources an
 
 Hold repair at global route took 68 minutes of the stage's 105.
 
+Before detailed routing
+-----------------------
+
+The database after global route, read again with its stored routes, showed setup and hold that the stage's own repair had not left::
+
+    worst slack max -44.73
+    tns max -1827.02
+    u_tile_buf/u_color_1_2/u_ram/wd_in[1] (fakeram_256x128) 1175.50 1220.23  -44.73 (VIOLATED)
+    worst slack min -37.41
+    tns min -73.67
+
+The stage ends with an incremental route of the nets that repair touched and a detailed placement, which moved the SRAM write-data nets after their repair. Hold repair had stopped on 10 endpoints (RSZ-0064), although each needs only more delay at its load pin. ``flow/route_pre.tcl`` now runs ahead of detailed routing (commit ``37ba6bb``). It repairs setup on the stored routes and then puts a string of BUFx2 cells, sized from the slack at 11 ps each, at every load pin under the hold margin. Tried on r06's database::
+
+    [INFO RSZ-0094] Found 88 endpoints with setup violations.
+    route_pre: 10 hold endpoints under 10 ps
+    route_pre: 18 hold buffers inserted
+    worst slack min 10.01
+    worst slack max 0.01
+    tns max 0.00
+
+The detailed routing of r06 had started before this hook existed, so it routes the database without it.
+
 What was not run
 ----------------
 

@@ -116,4 +116,6 @@ Detailed routing of r06 started at 21:52 and was still running when this record 
         Completing 90% with 29741 violations.
         elapsed time = 00:52:31, memory = 36335.35 (MB).
 
+The second pass had 37,356 violations at 30% after 19 minutes, so the router was not converging quickly. Where the violations sit was not read yet. The macro channels, with about 530 signal pins each in 13.82 um, are the first place to look.
+
 GDS, extraction, the sign-off run and the project's checks on the routed database were therefore not reached. ``make check-clock`` ran on the database after the tree only.

@@ -56,7 +56,8 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 
 ## Open items
 
-- Detailed routing, GDS, the full sign-off run, the hand-off views and the project's checks on a routed database (approved cells, bands, clock, scan shift) have not been run to the end. `signoff/pending` lists every sign-off check that fails for that reason.
+- Detailed routing of r06 took 55 minutes for its first pass and left 29,741 violations, and its second pass had 37,356 at 30%. Its convergence must be understood before the next full run.
+- GDS, the full sign-off run, the hand-off views and the project's checks on a routed database (approved cells, bands, clock, scan shift) have not been run to the end. `signoff/pending` lists every sign-off check that fails for that reason.
 - Hold at global route is short by 38.47 ps (TNS -77.66 ps) on 10 endpoints that repair left (RSZ-0064), the worst at the scan input of `u_bank_arb/gen_write_reg[1].color[59]`, and the stage's last incremental route left setup at -44.73 ps. `flow/route_pre.tcl` mends both ahead of detailed routing (+0.01 ps setup, +10.01 ps hold on r06's database with global-route parasitics), but r06 itself was routed without it. What routing leaves must be mended by an ECO on the routed database, which is not written yet. Hold repair at global route took 68 minutes on 1,300 endpoints.
 - The port registers of `bp_*` and `m_axi_*` are up to 48.7 and 47.3 ps from the mean clock arrival at SS after the tree of run r06, against 46.9 ps allowed. The late ones are clocked through the macro channels.
 - `prs_axi_mgr` holds a second spill slot (`spill_pending`) that the sequencer never lets fill, so four branches of it are dead logic. The RTL is frozen, so it stays, listed here.

@@ -110,7 +110,7 @@ What was not run
 
 The three comparison routes had no repair and no detailed routing. Setup before repair is not compared between them, since the data nets were not yet buffered for the routed wires.
 
-Detailed routing of r06 started at 21:52 and was still running when this record was written. Its first pass took about 55 minutes and left 29,741 violations for the later passes::
+Detailed routing of r06 started at 21:52 and was stopped at 23:23 in its second pass, since the repair ahead of detailed routing changes the stage. Its first pass took about 55 minutes and left 29,741 violations for the later passes::
 
     [INFO DRT-0195] Start 0th optimization iteration.
         Completing 90% with 29741 violations.

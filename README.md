@@ -8,7 +8,7 @@ The picture is the design of run r04 after the clock tree, drawn by `make pictur
 
 ## Status
 
-The RTL is frozen at `65da2f6` and the outline is fixed. Run r06 (`416e7b8`) went through the clock tree and global routing with setup met and no overflow, and was in detailed routing when this was written. GDS, the full sign-off run and the project's checks on a routed database have not been run yet, so the block is **not signed off**.
+The RTL is frozen at `65da2f6` and the outline is fixed. Run r06 (`416e7b8`) went through the clock tree and global routing with setup met and no overflow, and was stopped in the second pass of detailed routing. GDS, the full sign-off run and the project's checks on a routed database have not been run yet, so the block is **not signed off**.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -28,7 +28,7 @@ The RTL is frozen at `65da2f6` and the outline is fixed. Run r06 (`416e7b8`) wen
 | gate-level bench | every run on both netlists | synthesized netlist: 12 runs from three random starts and all ones pass; final netlist not built | `signoff --only gatesim` |
 | static IR drop | 2% per rail | not run | |
 | global route | no overflow | 0 overflow, 33.02% of derated resources, 1,146,175 um | r06, `416e7b8` |
-| DRC, LVS, antennas | clean | not run (detailed routing in progress) | |
+| DRC, LVS, antennas | clean | not run (detailed routing not finished) | |
 
 The planned 50,000 instances were an estimate; the specification now carries the synthesized size.
 

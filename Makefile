@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 SIGNOFF_CONFIG := signoff/basilisk_prs.toml
 
-.PHONY: synth floorplan place cts grt route final views signoff picture model vectors ci \
+.PHONY: synth floorplan place cts grt route eco final views signoff picture model vectors ci \
   check-floorplan check-floorplan-selftest
 
 # STAGE STAMPS
@@ -96,10 +96,18 @@ grt: cts
 route: grt
 	$(call staged,route,$(RESULTS)/5_route.odb,flow/route_pre.tcl, \
 	  ROUTING|DETAILED ROUTING,grt, \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) SKIP_REPORT_METRICS=1)
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) SKIP_REPORT_METRICS=1 && \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb)
 
-final: route
-	$(call staged,final,$(RESULTS)/6_final.gds,flow/final_pre.tcl,FINISHING,route, \
+# The ECO reads the router's database, kept as 5_route_drt.odb, and writes
+# 5_route.odb, which the finishing steps read.
+eco: route
+	$(call staged,eco,$(LOGS)/5_4_eco.log,flow/eco.tcl,ECO,route, \
+	  [ -f $(RESULTS)/5_route_drt.odb ] || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb; \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES))
+
+final: eco
+	$(call staged,final,$(RESULTS)/6_final.gds,flow/final_pre.tcl,FINISHING,eco, \
 	  $(ORFS) do-finish do-gds NUM_CORES=$(ROUTE_CORES))
 
 # HAND-OFF VIEWS

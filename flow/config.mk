@@ -74,5 +74,8 @@ export OR_SEED = 7
 # DETAILED ROUTING
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 
+# ECO
+export ECO_HOLD_MARGIN = 5
+
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

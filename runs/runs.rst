@@ -12,6 +12,7 @@ r03   ``216ef37``            clock tree   -45.75    -69.02     +6.17    not run 
 r04   ``65da2f6``            clock tree   +0.27     0          -36.65   not run    none  78,087      13,540     ``r04_scan_enable_and_gate.rst``
 r05   ``37bf1ee``            clock tree   +0.08     0          -61.03   0 (r04 db) none  78,087      not read   ``r05_bounded_scan_enable.rst``
 r06   ``416e7b8``            global route +0.345    0          -38.47   0          none  78,087      13,552     ``r06_clock_layers.rst``
+r07   ``ecd6e8b``            detailed rt. +0.01     0          +10.01   0          9,679 78,087      not read   ``r07_detailed_route.rst``
 ===== ====================== ============ ========= ========== ======== ========== ===== =========== ========== ==========================
 
-Cells are counted at synthesis. Hold is not judged before the clock tree. Slack after the clock tree is from placement parasitics with propagated clocks, at global route from global-route parasitics, hold at FF. r06's area is read after the tree. No DRC deck was run.
+Cells are counted at synthesis. Hold is not judged before the clock tree. Slack after the clock tree is from placement parasitics with propagated clocks, at global route from global-route parasitics, hold at FF. r06's area is read after the tree. r07's slack is from the repair ahead of detailed routing, with global-route parasitics, and its DRC count is the router's own after its second pass. No DRC deck was run.

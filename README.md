@@ -8,12 +8,12 @@ The picture is the design of run r04 after the clock tree, drawn by `make pictur
 
 ## Status
 
-The RTL is frozen at `65da2f6` and the outline is fixed. Run r06 (`416e7b8`) went through the clock tree and global routing with setup met and no overflow, and was stopped in the second pass of detailed routing. GDS, the full sign-off run and the project's checks on a routed database have not been run yet, so the block is **not signed off**.
+The RTL is frozen at `65da2f6` and the outline is fixed. Run r06 (`416e7b8`) went through the clock tree and global routing with setup met and no overflow. Run r07 (`ecd6e8b`) took that database into detailed routing with the repair ahead of it, and was stopped in the router's second pass, since each of the first passes takes about an hour. A diagnostic route of the same database brought the router's violations from 48,548 to 9,679 in two passes. GDS, the full sign-off run and the project's checks on a routed database have not been run yet, so the block is **not signed off**.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock at SS, 5% OCV | 937.5 ps | +0.345 ps setup slack after repair at global route (global-route parasitics) | r06, `416e7b8` |
-| hold at FF | met | -38.47 ps, TNS -77.66 ps after repair at global route, left by repair (RSZ-0064) | r06, `416e7b8` |
+| hold at FF | met | -38.47 ps, TNS -77.66 ps after repair at global route (RSZ-0064); +10.01 ps after the repair ahead of detailed routing, global-route parasitics | r06, `416e7b8`; r07, `ecd6e8b` |
 | clock at the port registers | within 5% of the period of the mean | up to 48.7 ps (`bp_*`) and 47.3 ps (`m_axi_*`) off at SS after the tree, placement parasitics (limit 46.9 ps) | r06, `make check-clock` |
 | spill of a 2:1 tile | at most 300 cycles | 293 | bench `test=workload`, `64d63fb` |
 | refill of a 2:1 tile | at most 300 cycles | 291 | bench `test=workload`, `64d63fb` |
@@ -28,7 +28,7 @@ The RTL is frozen at `65da2f6` and the outline is fixed. Run r06 (`416e7b8`) wen
 | gate-level bench | every run on both netlists | synthesized netlist: 12 runs from three random starts and all ones pass; final netlist not built | `signoff --only gatesim` |
 | static IR drop | 2% per rail | not run | |
 | global route | no overflow | 0 overflow, 33.02% of derated resources, 1,146,175 um | r06, `416e7b8` |
-| DRC, LVS, antennas | clean | not run (detailed routing not finished) | |
+| DRC, LVS, antennas | clean | not run (detailed routing not finished); the router had 9,679 violations after its second pass | r07 diagnostic route |
 
 The planned 50,000 instances were an estimate; the specification now carries the synthesized size.
 
@@ -44,7 +44,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/basilisk_prs.toml --only lock,design,bench,mutants`, the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database and the floorplan and scan check with its self-test.
 
-Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`, `cts`, `grt` (global routing), `route`, `final`, `views` (hand-off views), `signoff` (every stage to GDS, the sign-off command and the project's own checks), `model` (Murphi models), `vectors` (bench vectors from the reference model), `check-cells` and `checks`. `build/` is a link to a folder under `/var/cache`, made by hand; each stage reruns only when its inputs' content changes.
+Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`, `cts`, `grt` (global routing), `route`, `eco` (hold repair on the routed database), `final`, `views` (hand-off views), `signoff` (every stage to GDS, the sign-off command and the project's own checks), `model` (Murphi models), `vectors` (bench vectors from the reference model), `check-cells` and `checks`. `build/` is a link to a folder under `/var/cache`, made by hand; each stage reruns only when its inputs' content changes.
 
 ## Contents
 
@@ -56,9 +56,9 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 
 ## Open items
 
-- Detailed routing of r06 took 55 minutes for its first pass and left 29,741 violations, and its second pass had 37,356 at 30%. Its convergence must be understood before the next full run.
-- GDS, the full sign-off run, the hand-off views and the project's checks on a routed database (approved cells, bands, clock, scan shift) have not been run to the end. `signoff/pending` lists every sign-off check that fails for that reason.
-- Hold at global route is short by 38.47 ps (TNS -77.66 ps) on 10 endpoints that repair left (RSZ-0064), the worst at the scan input of `u_bank_arb/gen_write_reg[1].color[59]`, and the stage's last incremental route left setup at -44.73 ps. `flow/route_pre.tcl` mends both ahead of detailed routing (+0.01 ps setup, +10.01 ps hold on r06's database with global-route parasitics), but r06 itself was routed without it. What routing leaves must be mended by an ECO on the routed database, which is not written yet. Hold repair at global route took 68 minutes on 1,300 endpoints.
+- Detailed routing converges (48,548 violations after the first pass, 9,679 after the second) but each of the first two passes takes about an hour at 10 threads and 43 GB, so a route does not fit in one session after the earlier stages. The violations are spread over the logic, densest along the south edge of the macro row (`runs/r07_detailed_route.rst`). The cause of the pass time was not isolated.
+- GDS, the full sign-off run, the hand-off views and the project's checks on a routed database (approved cells, bands, clock, scan shift) have not been run. `signoff/pending` lists every sign-off check that fails for that reason.
+- The ECO stage (`make eco`, `flow/eco.tcl`) is written but has not run on a routed database. It extracts the router's database with OpenRCX, puts BUFx2 strings on hold endpoints under 5 ps with the routed cells locked and reroutes the touched nets. Setup misses after routing are listed by it but not repaired.
 - The port registers of `bp_*` and `m_axi_*` are up to 48.7 and 47.3 ps from the mean clock arrival at SS after the tree of run r06, against 46.9 ps allowed. The late ones are clocked through the macro channels.
 - `prs_axi_mgr` holds a second spill slot (`spill_pending`) that the sequencer never lets fill, so four branches of it are dead logic. The RTL is frozen, so it stays, listed here.
 - The bench allows a core reset to drop responses sent up to 12 `pclk` and two `clk` cycles before it from `DONE_COUNT`, slightly more than the 12 `pclk` cycles of the status lag that the interface note gives.

@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 SIGNOFF_CONFIG := signoff/basilisk_prs.toml
 
-.PHONY: synth floorplan place cts grt route eco final views signoff picture model vectors ci \
+.PHONY: synth floorplan place cts grt route_first route eco final views signoff picture model vectors ci \
   check-floorplan check-floorplan-selftest
 
 # STAGE STAMPS
@@ -93,14 +93,24 @@ grt: cts
 	  ROUTING,cts, \
 	  $(ORFS) do-5_1_grt NUM_CORES=$(ROUTE_CORES) SKIP_REPORT_METRICS=1)
 
-route: grt
-	$(call staged,route,$(RESULTS)/5_route.odb,flow/route_pre.tcl, \
+# Detailed routing runs in two stages. The first holds the router's three
+# passes that reroute every net (about an hour each at this size); the second
+# continues from its database, so that routing can span two sessions.
+route_first: grt
+	$(call staged,route_first,$(RESULTS)/5_2_route_first.odb,flow/route_pre.tcl flow/route_first.tcl, \
 	  ROUTING|DETAILED ROUTING,grt, \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) SKIP_REPORT_METRICS=1 && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_first.tcl RUN_LOG_NAME_STEM=5_2_route_first NUM_CORES=$(ROUTE_CORES))
+
+route: route_first
+	$(call staged,route,$(RESULTS)/5_route.odb,flow/route_last.tcl, \
+	  ROUTING|DETAILED ROUTING,route_first, \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_last.tcl RUN_LOG_NAME_STEM=5_2_route_last NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) SKIP_REPORT_METRICS=1 && \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb)
 
-# The ECO reads the router's database, kept as 5_route_drt.odb, and writes
-# 5_route.odb, which the finishing steps read.
+# The ECO reads the router's database, kept as 5_route_drt.odb, repairs
+# setup, hold and antennas on extracted parasitics, and writes 5_route.odb,
+# which the finishing steps read.
 eco: route
 	$(call staged,eco,$(LOGS)/5_4_eco.log,flow/eco.tcl,ECO,route, \
 	  [ -f $(RESULTS)/5_route_drt.odb ] || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb; \

@@ -75,7 +75,12 @@ export OR_SEED = 7
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 
 # ECO
+# One round on the routed database with extracted parasitics: setup repair to
+# the setup margin, BUFx2 strings on hold endpoints under the hold margin and
+# antenna diodes, then the touched nets routed again.
 export ECO_HOLD_MARGIN = 5
+export ECO_SETUP_MARGIN = 10
+export ECO_ROUNDS = 1
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -5,8 +5,8 @@ set_propagated_clock [all_clocks]
 # EXTRACTION
 # One extraction, read back for each corner. The stock final report reads
 # the SPEF once, which leaves the fast corner's hold a few ps off.
+define_process_corner -ext_model_index 0 X
 proc extract_all { name } {
-  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
   foreach corner $::env(CORNERS) {
@@ -19,87 +19,146 @@ proc extract_all { name } {
   report_tns -min
 }
 
-extract_all 5_4_eco_before
-
-# HOLD ENDPOINTS
-# Each endpoint under the margin gets a string of BUFx2 cells at its load
-# pin, sized from its slack. repair_timing would also resize cells on
-# routed nets that meet timing.
-set hold_margin $::env(ECO_HOLD_MARGIN)
-set buffer_delay 11.0
-set buffer_cell BUFx2_ASAP7_75t_R
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin] {
-  set pin [$path pin]
-  if { [get_property $pin direction] ne "input" } {
-    continue
+# ENDPOINTS
+# Hold endpoints under the margin, each with the number of BUFx2 cells that
+# its slack calls for, and setup endpoints under the setup margin.
+proc hold_endpoints { margin } {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [$path pin]
+    if { [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set count [expr { int(ceil(($margin - [get_property $path slack]) / 11.0)) }]
+    lappend endpoints [list [get_full_name $pin] $count]
   }
-  set count [expr { int(ceil(($hold_margin - [get_property $path slack]) / $buffer_delay)) }]
-  lappend endpoints [list [get_full_name $pin] $count]
-}
-puts "eco: [llength $endpoints] hold endpoints under $hold_margin ps"
-
-# SETUP ENDPOINTS
-set setup_paths [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
-puts "eco: [llength $setup_paths] setup endpoints under 0 ps"
-foreach path [lrange $setup_paths 0 9] {
-  puts "eco: setup [format %.2f [get_property $path slack]] ps at [get_full_name [$path pin]]"
+  return $endpoints
 }
 
-if { [llength $endpoints] == 0 } {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  exit
-}
-
-# PLACEMENT
-# Fillers make room for the new buffers. Every placed cell is locked while
-# the new ones are legalized, so that no routed cell moves.
-remove_fillers
-set fixed {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
+proc setup_endpoints { margin } {
+  set paths [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]
+  foreach path [lrange $paths 0 9] {
+    puts "eco: setup [format %.2f [get_property $path slack]] ps at [get_full_name [$path pin]]"
   }
+  return [llength $paths]
 }
-global_route -start_incremental
-detailed_placement
 
-set index 0
-set touched {}
-foreach endpoint $endpoints {
-  lassign $endpoint pin_name count
-  for {set step 0} {$step < $count} {incr step} {
-    set pin [get_pins $pin_name]
-    set location [[sta::sta_to_db_pin $pin] getAvgXY]
-    lappend touched [get_full_name [get_nets -of_objects $pin]]
-    insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
-      -location [list [ord::dbu_to_microns [lindex $location 1]] [ord::dbu_to_microns [lindex $location 2]]] \
-      -buffer_name eco_route_hold_$index -net_name eco_route_hold_net_$index
-    incr index
+# ONE ROUND
+# repair_timing sizes and swaps threshold voltage on the extracted
+# parasitics. Pin swaps, gate cloning and buffer removal are left out, so that
+# every edit shows as a new or resized instance, and so is buffering, which
+# needs the global routes of the nets (RSZ-0074 on the routed database). Then each hold endpoint
+# gets its BUFx2 string at the load pin. Unchanged cells are locked while the
+# changed ones are legalized, so that no routed cell moves, and every net on a
+# changed cell loses its wires and is routed again.
+proc eco_round { round } {
+  set block [ord::get_db_block]
+  remove_fillers
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
-}
-puts "eco: $index hold buffers inserted"
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
+  global_route -start_incremental
 
-# ROUTING
-# The nets whose pins changed lose their wires and are routed again.
-foreach name [lsort -unique $touched] {
-  set net [[ord::get_db_block] findNet $name]
-  if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  if { [setup_endpoints $::env(ECO_SETUP_MARGIN)] > 0 } {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+      -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering
   }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -or_seed $::env(OR_SEED) -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
 
-extract_all 5_4_eco_after
+  set endpoints [hold_endpoints $::env(ECO_HOLD_MARGIN)]
+  puts "eco: round $round, [llength $endpoints] hold endpoints under $::env(ECO_HOLD_MARGIN) ps"
+  set index 0
+  foreach endpoint $endpoints {
+    lassign $endpoint pin_name count
+    for {set step 0} {$step < $count} {incr step} {
+      set pin [get_pins $pin_name]
+      set location [[sta::sta_to_db_pin $pin] getAvgXY]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -location [list [ord::dbu_to_microns [lindex $location 1]] [ord::dbu_to_microns [lindex $location 2]]] \
+        -buffer_name eco_r${round}_hold_$index -net_name eco_r${round}_hold_net_$index
+      incr index
+    }
+  }
+  puts "eco: round $round, $index hold buffers inserted"
+
+  # Antenna diodes join the same round, so that the router runs once.
+  if { [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_r${round}_antennas.log] != 0 } {
+    repair_antennas
+  }
+
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] } {
+      lappend changed $inst
+    } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: round $round, [llength $changed] new or resized instances"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: round $round, [dict size $touched] nets routed again"
+  global_route -end_incremental
+
+  # The router runs in steps, as in the route stage: one incremental step
+  # that routes the nets without wires and visits every worker, then repair
+  # steps that visit only workers with a violation.
+  detailed_route -single_step_dr \
+    -output_drc $::env(REPORTS_DIR)/5_4_eco_r${round}_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -or_seed $::env(OR_SEED) -verbose 1
+  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  puts "eco: round $round, incremental step, [detailed_route_num_drvs] violations"
+  set step 0
+  foreach scale {1 2 4} {
+    foreach offset {-1 -2 -3 -4 -5 -6 0} {
+      if { [detailed_route_num_drvs] == 0 } {
+        break
+      }
+      incr step
+      set cost [expr { $scale * 8 }]
+      drt::step_dr 7 $offset 8 $cost 32 $cost 0.95 0 0
+      puts "eco: round $round, step $step, [detailed_route_num_drvs] violations"
+    }
+  }
+  drt::step_end
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+
+# Rounds go on while an endpoint is under a margin or a net breaks the
+# antenna rules, up to ECO_ROUNDS.
+extract_all 5_4_eco_r0
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set setup_count [setup_endpoints $::env(ECO_SETUP_MARGIN)]
+  set hold_count [llength [hold_endpoints $::env(ECO_HOLD_MARGIN)]]
+  set antenna_count [check_antennas]
+  puts "eco: before round $round, $setup_count setup endpoints under $::env(ECO_SETUP_MARGIN) ps, $hold_count hold endpoints under $::env(ECO_HOLD_MARGIN) ps, antenna check $antenna_count"
+  if { $setup_count == 0 && $hold_count == 0 && $antenna_count == 0 } {
+    break
+  }
+  eco_round $round
+  extract_all 5_4_eco_r$round
+}
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

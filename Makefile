@@ -110,11 +110,21 @@ route: route_first
 
 # The ECO reads the router's database, kept as 5_route_drt.odb, repairs
 # setup, hold and antennas on extracted parasitics, and writes 5_route.odb,
-# which the finishing steps read.
+# which the finishing steps read. Extraction, edits and routing run in
+# sessions of their own: extraction drops the router's patch wires, and the
+# router needs the memory that the timer's parasitics hold.
 eco: route
-	$(call staged,eco,$(LOGS)/5_4_eco.log,flow/eco.tcl,ECO,route, \
+	$(call staged,eco,$(LOGS)/5_4_eco.log,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl,ECO,route, \
+	  rm -f $(RESULTS)/5_4_eco_edit.odb; \
 	  [ -f $(RESULTS)/5_route_drt.odb ] || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb; \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES))
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+	    ECO_DB=5_route_drt.odb ECO_SPEF=5_4_eco_r0 NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES) && \
+	  if [ -f $(RESULTS)/5_4_eco_edit.odb ]; then \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route NUM_CORES=$(ROUTE_CORES); \
+	  else \
+	    cp $(RESULTS)/5_route_drt.odb $(RESULTS)/5_route.odb; \
+	  fi)
 
 final: eco
 	$(call staged,final,$(RESULTS)/6_final.gds,flow/final_pre.tcl,FINISHING,eco, \

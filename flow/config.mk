@@ -80,7 +80,9 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 # antenna diodes, then the touched nets routed again.
 export ECO_HOLD_MARGIN = 5
 export ECO_SETUP_MARGIN = 10
-export ECO_ROUNDS = 1
+# Run r08 ran no round: its round, with the router in the same session,
+# was killed for memory. At most one round.
+export ECO_ROUNDS = 0
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

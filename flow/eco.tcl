@@ -2,22 +2,18 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_drt.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
-# EXTRACTION
-# One extraction, read back for each corner. The stock final report reads
-# the SPEF once, which leaves the fast corner's hold a few ps off.
-define_process_corner -ext_model_index 0 X
-proc extract_all { name } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
-  puts "eco: $name"
-  report_worst_slack -max
-  report_tns -max
-  report_worst_slack -min
-  report_tns -min
+# PARASITICS
+# The router's database is timed on the SPEF that eco_extract.tcl wrote,
+# read back for each corner (the stock final report reads the SPEF once,
+# which leaves the fast corner's hold a few ps off). This session extracts
+# nothing, since extraction drops the router's patch wires.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_r0.spef
 }
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
 
 # ENDPOINTS
 # Hold endpoints under the margin, each with the number of BUFx2 cells that
@@ -47,10 +43,11 @@ proc setup_endpoints { margin } {
 # repair_timing sizes and swaps threshold voltage on the extracted
 # parasitics. Pin swaps, gate cloning and buffer removal are left out, so that
 # every edit shows as a new or resized instance, and so is buffering, which
-# needs the global routes of the nets (RSZ-0074 on the routed database). Then each hold endpoint
-# gets its BUFx2 string at the load pin. Unchanged cells are locked while the
-# changed ones are legalized, so that no routed cell moves, and every net on a
-# changed cell loses its wires and is routed again.
+# needs the global routes of the nets (RSZ-0074 on the routed database). Then
+# each hold endpoint gets its BUFx2 string at the load pin. Unchanged cells
+# are locked while the changed ones are legalized, so that no routed cell
+# moves, and every net on a changed cell loses its wires, to be routed again
+# by eco_route.tcl.
 proc eco_round { round } {
   set block [ord::get_db_block]
   remove_fillers
@@ -117,48 +114,25 @@ proc eco_round { round } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: round $round, [dict size $touched] nets routed again"
+  puts "eco: round $round, [dict size $touched] nets to route again"
   global_route -end_incremental
-
-  # The router runs in steps, as in the route stage: one incremental step
-  # that routes the nets without wires and visits every worker, then repair
-  # steps that visit only workers with a violation.
-  detailed_route -single_step_dr \
-    -output_drc $::env(REPORTS_DIR)/5_4_eco_r${round}_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-    -or_seed $::env(OR_SEED) -verbose 1
-  drt::step_dr 7 0 3 8 0 8 0.95 3 1
-  puts "eco: round $round, incremental step, [detailed_route_num_drvs] violations"
-  set step 0
-  foreach scale {1 2 4} {
-    foreach offset {-1 -2 -3 -4 -5 -6 0} {
-      if { [detailed_route_num_drvs] == 0 } {
-        break
-      }
-      incr step
-      set cost [expr { $scale * 8 }]
-      drt::step_dr 7 $offset 8 $cost 32 $cost 0.95 0 0
-      puts "eco: round $round, step $step, [detailed_route_num_drvs] violations"
-    }
-  }
-  drt::step_end
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
 }
 
-# Rounds go on while an endpoint is under a margin or a net breaks the
-# antenna rules, up to ECO_ROUNDS.
-extract_all 5_4_eco_r0
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+# ONE ROUND AT MOST
+# The edited database goes to eco_route.tcl in a session of its own, since
+# the router takes about 40 GB beside the timer's parasitics (run r08 was
+# killed for memory with both in one session). Without an edit, no database
+# is written and the router's database passes on unchanged.
+if { $::env(ECO_ROUNDS) > 1 } {
+  utl::error FLW 912 "ECO_ROUNDS is at most 1"
+}
+if { $::env(ECO_ROUNDS) == 1 } {
   set setup_count [setup_endpoints $::env(ECO_SETUP_MARGIN)]
   set hold_count [llength [hold_endpoints $::env(ECO_HOLD_MARGIN)]]
   set antenna_count [check_antennas]
-  puts "eco: before round $round, $setup_count setup endpoints under $::env(ECO_SETUP_MARGIN) ps, $hold_count hold endpoints under $::env(ECO_HOLD_MARGIN) ps, antenna check $antenna_count"
-  if { $setup_count == 0 && $hold_count == 0 && $antenna_count == 0 } {
-    break
+  puts "eco: $setup_count setup endpoints under $::env(ECO_SETUP_MARGIN) ps, $hold_count hold endpoints under $::env(ECO_HOLD_MARGIN) ps, antenna check $antenna_count"
+  if { $setup_count > 0 || $hold_count > 0 || $antenna_count > 0 } {
+    eco_round 1
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
   }
-  eco_round $round
-  extract_all 5_4_eco_r$round
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -3,16 +3,18 @@ Runs
 
 One row a run. Slack is at the slow corner in ps, from the stage given. Area is the standard-cell area without macros, taps and fill.
 
-===== ====================== ============ ========= ========== ======== ========== ===== =========== ========== ==========================
-run   commit                 stage        WNS (ps)  TNS (ps)   hold     overflow   DRC   cells       area (um2) record
-===== ====================== ============ ========= ========== ======== ========== ===== =========== ========== ==========================
-r01   before ``84be0ee``     placement    +4.35     0          not run  not run    none  89,121      11,852     ``r01_first_synthesis.rst``
-r02   ``eebc591``            placement    +43.26    0          not run  not run    none  77,671      12,421     ``r02_trial_placement.rst``
-r03   ``216ef37``            clock tree   -45.75    -69.02     +6.17    not run    none  77,671      13,470     ``r03_clock_tree.rst``
-r04   ``65da2f6``            clock tree   +0.27     0          -36.65   not run    none  78,087      13,540     ``r04_scan_enable_and_gate.rst``
-r05   ``37bf1ee``            clock tree   +0.08     0          -61.03   0 (r04 db) none  78,087      not read   ``r05_bounded_scan_enable.rst``
-r06   ``416e7b8``            global route +0.345    0          -38.47   0          none  78,087      13,552     ``r06_clock_layers.rst``
-r07   ``ecd6e8b``            detailed rt. +0.01     0          +10.01   0          9,679 78,087      not read   ``r07_detailed_route.rst``
-===== ====================== ============ ========= ========== ======== ========== ===== =========== ========== ==========================
+===== ======================== ============ ========= ========== ======== ========== ======= =========== ========== ==========================
+run   commit                   stage        WNS (ps)  TNS (ps)   hold     overflow   DRC     cells       area (um2) record
+===== ======================== ============ ========= ========== ======== ========== ======= =========== ========== ==========================
+r01   before ``84be0ee``       placement    +4.35     0          not run  not run    none    89,121      11,852     ``r01_first_synthesis.rst``
+r02   ``eebc591``              placement    +43.26    0          not run  not run    none    77,671      12,421     ``r02_trial_placement.rst``
+r03   ``216ef37``              clock tree   -45.75    -69.02     +6.17    not run    none    77,671      13,470     ``r03_clock_tree.rst``
+r04   ``65da2f6``              clock tree   +0.27     0          -36.65   not run    none    78,087      13,540     ``r04_scan_enable_and_gate.rst``
+r05   ``37bf1ee``              clock tree   +0.08     0          -61.03   0 (r04 db) none    78,087      not read   ``r05_bounded_scan_enable.rst``
+r06   ``416e7b8``              global route +0.345    0          -38.47   0          none    78,087      13,552     ``r06_clock_layers.rst``
+r07   ``ecd6e8b``              detailed rt. +0.01     0          +10.01   0          9,679   78,087      not read   ``r07_detailed_route.rst``
+r08   ``2f77762``              sign-off     -57.72    -2,310     -8.04    0          28,321  78,077      13,963     ``r08_routed.rst``
+r08b  stages of this commit    sign-off     -57.72    -2,310     -8.04    0          0       78,077      13,963     ``r08_routed.rst``
+===== ======================== ============ ========= ========== ======== ========== ======= =========== ========== ==========================
 
-Cells are counted at synthesis. Hold is not judged before the clock tree. Slack after the clock tree is from placement parasitics with propagated clocks, at global route from global-route parasitics, hold at FF. r06's area is read after the tree. r07's slack is from the repair ahead of detailed routing, with global-route parasitics, and its DRC count is the router's own after its second pass. No DRC deck was run.
+Cells are counted at synthesis. Hold is not judged before the clock tree. Slack after the clock tree is from placement parasitics with propagated clocks, at global route from global-route parasitics, hold at FF. r06's area is read after the tree. r07's slack is from the repair ahead of detailed routing, with global-route parasitics, and its DRC count is the router's own after its second pass. No DRC deck was run before r08. r08 and r08b are sign-off figures (setup at SS, hold at FF, the deck's DRC markers on its sampled windows, the placed cell area); r08 ran the stages of ``2f77762`` with no ECO round (``ECO_ROUNDS = 0``) and lost the router's patch wires in the ECO stage; r08b kept them.

@@ -60,18 +60,30 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]"]
+reason = "every write burst is of full 32-byte beats and starts on a beat, so the five low address bits are zero (Basilisk-PRS interface, AXI bursts)"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "write bursts are at most 4 beats, so awlen is at most 3 (Basilisk-PRS interface, AXI bursts)"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]", "m_axi_rresp[0]"]
+reason = "OKAY and EXOKAY are both success; bit 1 alone tells SLVERR and DECERR from them (Basilisk-PRS interface, AXI manager)"
+
 # CROSSINGS
+# Mode shift only shifts the scan chains and is not searched for crossings, so
+# the resets need no entry of their own there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each released through a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift every synchronizer flop takes its scan input, so the raw resets reach no register"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,0 +1,36 @@
+# ECO ROUTING
+# Routes the nets that the ECO's edits left without wires. The router runs in
+# steps, as in the second route stage: one incremental step that routes the
+# nets without wires and visits every worker, then repair steps that visit
+# only workers with a violation. Fill and supply connections follow.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_edit.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+detailed_route -single_step_dr \
+  -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -or_seed $::env(OR_SEED) -verbose 1
+drt::step_dr 7 0 3 8 0 8 0.95 3 1
+puts "eco_route: incremental step, [detailed_route_num_drvs] violations"
+set step 0
+foreach scale {1 2 4} {
+  foreach offset {-1 -2 -3 -4 -5 -6 0} {
+    if { [detailed_route_num_drvs] == 0 } {
+      break
+    }
+    incr step
+    set cost [expr { $scale * 8 }]
+    drt::step_dr 7 $offset 8 $cost 32 $cost 0.95 0 0
+    puts "eco_route: step $step, [detailed_route_num_drvs] violations"
+  }
+}
+drt::step_end
+puts "eco_route: [detailed_route_num_drvs] violations after $step repair steps"
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if { ![design_is_routed] } {
+  error "eco_route: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -40,7 +40,7 @@ ECO
 
 The ECO stage as committed in ``2f77762`` ran one round in the same session as its extraction and its router. It found 295 setup endpoints under the 10 ps margin (worst -57.72 ps) and 187 hold endpoints under 5 ps (worst -8.04 ps) on OpenRCX parasitics, sized or swapped 213 cells (``repair_timing`` with buffering, pin swaps, cloning and buffer removal left out; with buffering it stopped on RSZ-0074, since the routed nets have no global routes that match), inserted 188 BUFx2 hold buffers and cut the wires of 839 nets. The kernel killed it at 20% of the router's first step: the router's 39 GB and the timer's parasitics did not fit in the machine's 47 GB together. In a trial on the database of the first route part the same edits left a setup WNS of +10.1 ps, as the timer saw it before routing.
 
-Run r08 therefore went on with no ECO round (``ECO_ROUNDS = 0``). The stage still extracted the routed database and wrote it back, and that dropped the router's patch wires: ``extract_parasitics`` removes them from the database in memory, so the database that the finishing steps read had lost them. The full sign-off run of r08 found their absence as 30,213 minimum-area violations on M2 (34,443 on M2 to M6), corner spacing on M2 to M5 and V1 enclosure markers in the deck.
+Run r08 therefore went on with no ECO round (``ECO_ROUNDS = 0``). The stage still extracted the routed database and wrote it back, and that dropped the router's patch wires: ``extract_parasitics`` removes them from the database in memory, so the database that the finishing steps read had lost them. The full sign-off run of r08 found their absence as 30,213 minimum-area violations on M2 (36,443 on M2 to M6), corner spacing on M2 to M5 and V1 enclosure markers in the deck.
 
 The ECO stage now runs in three sessions (``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/eco_route.tcl``): extraction writes only a SPEF, the edit session reads that SPEF and writes an edited database, and the router runs in a session of its own, only when there was an edit. With ``ECO_ROUNDS = 0`` the router's database passes on unchanged. r08b is the same routed database through that stage and the finishing steps again.
 
@@ -82,10 +82,10 @@ sdc          r08      clean
 constrained  r08      clean
 exceptions   r08      clean
 goals        r08      pass, 4 of 4
-routing      r08      50,635 violations (34,443 minimum area), no open or short: the patch wires were lost
+routing      r08      50,635 violations (36,443 minimum area), no open or short: the patch wires were lost
 drc          r08      28,321 markers on the sampled windows, 24,813 of them V1 enclosure by M2: the patch wires were lost
 lvs          r08      12 database wires missing from the GDS: the patch wires were lost
-routing      r08b     not finished when this record was written; the router itself left 1 violation
+routing      r08b     1 violation (M4 spacing, ``mask_rdata[32]`` at ``u_mask_0``), no open or short, 2,469 s
 drc          r08b     pass, no marker outside the stock ones on the sampled windows
 lvs          r08b     pass: no open, short or missing port label, every n-well tapped
 slack        r08b     setup -57.72 ps at SS (178 endpoints), hold -8.04 ps at FF (28), pulse width -2.2 ps (3 pins)

@@ -31,7 +31,7 @@ The RTL is frozen at `65da2f6` and the outline is fixed. Run r08 took r06's glob
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 caught | r08 sign-off |
 | gate-level bench | every run on both netlists | 24 of 24: 12 runs on each netlist from three random starts and all ones | r08 sign-off |
 | equivalence | final netlist equal to synthesized and RTL | proved for all 749 outputs and 17,626 registers; RTL: 17,679 of 17,691 register next states proved, the rest matched over 64 random runs of 20,000 cycles | r08 sign-off |
-| routing | no violation, no open or short | the router left 1 violation (M4 spacing between a wire of `mask_rdata[32]` and the mask SRAM `u_mask_0` at its pin); the sign-off routing check of r08b had not finished when this was written | r08b sign-off |
+| routing | no violation, no open or short | 1 violation (M4 spacing between a wire of `mask_rdata[32]` and the mask SRAM `u_mask_0` at its pin), no open or short, nothing above M7 | r08b sign-off |
 | DRC | clean | pass on the deck's sampled windows, stock markers aside | r08b sign-off |
 | LVS | clean | clean (the kit has no LVS deck: metal and vias traced to every pin) | r08b sign-off |
 | antennas | clean | none (the kit has no antenna rules) | r08 sign-off |

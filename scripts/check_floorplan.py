@@ -327,9 +327,12 @@ report("scan enable", not loose_enables,
 
 
 def next_stop(net, port):
-    # Hold buffers may sit between two flops of a chain, or before its port.
+    # Hold strings may sit between two flops of a chain, or before its port,
+    # and the ECO adds to those of the clock tree stage (r08: up to nine
+    # buffers), so buffers are followed to any depth, each net once.
     frontier = [net]
-    for _ in range(8):
+    seen = {net.getName()}
+    while frontier:
         following = []
         for current in frontier:
             if any(bterm.getName() == port for bterm in current.getBTerms()):
@@ -341,7 +344,8 @@ def next_stop(net, port):
             for iterm in current.getITerms():
                 if iterm.isInputSignal():
                     output = buffer_output(iterm.getInst())
-                    if output is not None:
+                    if output is not None and output.getName() not in seen:
+                        seen.add(output.getName())
                         following.append(output)
         frontier = following
     return None

@@ -19,7 +19,11 @@ CORNERS = ["SS", "FF", "TT"]
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 FLAVOURS = ["RVT", "LVT", "SLVT"]
 MACRO_LIBRARIES = ["fakeram_256x128.lib", "fakeram7_256x32.lib"]
-INTERFACES = {"bp_": "clk", "tl_": "clk", "m_axi_": "clk", "apb_": "pclk"}
+# Port prefixes and the clocks of their registers. The scan ports are timed
+# in func mode too, and the sign-off counts their registers as port
+# registers (run r08: the last flop of chain 5, behind a clock gate of
+# u_decomp, was 93 ps from the mean at SS); chain 15 is on pclk.
+INTERFACES = {"bp_": {"clk"}, "tl_": {"clk"}, "m_axi_": {"clk"}, "apb_": {"pclk"}, "scan_": {"clk", "pclk"}}
 SESSION_SECONDS = 1800
 
 # Registers on port paths must sit within 5% of the period or 30 ps of the
@@ -73,10 +77,11 @@ foreach prefix $interfaces {
       }
     }
   }
+  # Every register that starts a path to an output, not only the worst
+  # start of each output (run r08: the sign-off counted a u_decomp register
+  # that the worst paths left out).
   if {[llength $outputs]} {
-    foreach end [sta::find_timing_paths -to $outputs -path_delay max -group_path_count 10000000 \
-                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
-      set pin [get_property $end startpoint]
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
       if {![$pin is_top_level_port]} {
         puts "PORT $prefix [get_full_name [get_cells -of_objects $pin]]"
       }
@@ -146,7 +151,7 @@ def prepare():
         stop(f"{SDC} not found")
     rc_script = kit / "setRC.tcl"
 
-    parasitics = Path(args.parasitics)
+    parasitics = Path(args.parasitics).resolve()
     spefs = {corner: parasitics / f"{corner}.spef" for corner in CORNERS}
     present = [corner for corner, path in spefs.items() if path.is_file()]
     if present and len(present) != len(CORNERS):
@@ -271,7 +276,7 @@ if area is None:
 print(f"{'corner':6} {'clock':5} {'registers':10} {'count':>6} {'mean ps':>8} {'min ps':>8} {'max ps':>8} "
       f"{'skew ps':>8} {'offset ps':>9} {'limit ps':>8}")
 for corner, (kind, clocks, registers, ports) in tables.items():
-    for clock in sorted(set(INTERFACES.values())):
+    for clock in sorted(set().union(*INTERFACES.values())):
         if clock not in clocks or not registers.get(clock):
             failures.append(f"{corner}: no registers on {clock}")
             continue
@@ -279,8 +284,8 @@ for corner, (kind, clocks, registers, ports) in tables.items():
         mean = statistics.fmean(arrivals.values())
         limit = max(PORT_SHARE * clocks[clock], PORT_FLOOR_PS)
         groups = [("all", arrivals)]
-        for prefix, port_clock in INTERFACES.items():
-            if port_clock != clock:
+        for prefix, port_clocks in INTERFACES.items():
+            if clock not in port_clocks:
                 continue
             found = {name: arrivals[name] for name in ports[prefix] if name in arrivals}
             if not found:

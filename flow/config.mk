@@ -75,14 +75,23 @@ export OR_SEED = 7
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 
 # ECO
-# One round on the routed database with extracted parasitics: setup repair to
-# the setup margin, BUFx2 strings on hold endpoints under the hold margin and
-# antenna diodes, then the touched nets routed again.
+# One round on the routed database with extracted parasitics: clock pins and
+# drivers over their slew limits, setup repair to the setup margin, BUFx2
+# strings on hold endpoints under the hold margin and antenna diodes, then
+# the touched nets routed again.
+# Clock pins over ECO_CLOCK_SLEW ps at the slow corner move to a leaf of
+# their own tree within ECO_CLOCK_REHANG um or get BUFx12 stages every
+# ECO_CLOCK_SPAN um; drivers whose loads see more than ECO_SLEW ps are
+# resized (sign-off allows 60 ps at clock pins at TT and 320 ps elsewhere).
 export ECO_HOLD_MARGIN = 5
 export ECO_SETUP_MARGIN = 10
+export ECO_CLOCK_SLEW = 50
+export ECO_CLOCK_REHANG = 20
+export ECO_CLOCK_SPAN = 35
+export ECO_SLEW = 290
 # Run r08 ran no round: its round, with the router in the same session,
 # was killed for memory. At most one round.
-export ECO_ROUNDS = 0
+export ECO_ROUNDS = 1
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -151,16 +151,17 @@ target              fails on                                       planted fault
 =================== ============================================== =========================================== =========================
 ``check-cells``     a cell outside the approved list, an SLVT      cells of ``tests/cases/banned_cells.v``     pass on r04 after the tree
                     flop or clock-tree cell, SLVT above 28%
-``check-floorplan`` outline, utilization, macro row and channels,  a blend-port pin on the south edge, M8 as   pass on r02
-                    pin sides, routing layers, M7 bands, scan      top routing layer
-                    chains
+``check-floorplan`` outline, utilization, macro row and channels,  a blend-port pin on the south edge, M8 as   pass on r09's final
+                    pin sides, routing layers, M7 bands, scan      top routing layer, a scan flop with its SE  database
+                    chains                                         and SI pins open
 ``fourstate-sim``   a control output unknown after a reset, or a   no reset on ``m_axi_awvalid``               pass at ``65da2f6``
                     payload unknown while its valid is high
 ``scan-shift-sim``  a chain that drops or corrupts a bit           a cut scan input, an open scan enable       16 of 16 chains on r02
 ``check-bands``     a block shape on M7 inside a reserved band     an M7 wire and a supply strap in bands      clean on r02
-``check-clock``     port registers farther from the mean clock     an unparsed report line, a register moved   fails on r06 after the
-                    arrival than 5% of the period                  10 ns late                                  tree (48.7 ps at SS
-                                                                                                               against 46.9 ps)
+``check-clock``     port registers (of the ``bp_``, ``tl_``,       an unparsed report line, a register moved   fails on r09 (``scan_*``
+                    ``m_axi_``, ``apb_`` and ``scan_`` ports)      10 ns late                                  registers up to 84.0 ps
+                    farther from the mean clock arrival than 5%                                                at SS against 46.9 ps)
+                    of the period
 =================== ============================================== =========================================== =========================
 
 The SDC sets no ``set_max_transition -clock_path``, so the clock-path slew script that such a limit calls for is not written. Clock slew is judged by the sign-off's electrical check against Liberty's limits.

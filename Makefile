@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 SIGNOFF_CONFIG := signoff/basilisk_prs.toml
 
-.PHONY: synth floorplan place cts grt route_first route eco final views signoff picture model vectors ci \
+.PHONY: synth floorplan place cts grt route_first route eco eco2 final views signoff picture model vectors ci \
   check-floorplan check-floorplan-selftest
 
 # STAGE STAMPS
@@ -124,10 +124,26 @@ eco: route
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route NUM_CORES=$(ROUTE_CORES); \
 	  else \
 	    cp $(RESULTS)/5_route_drt.odb $(RESULTS)/5_route.odb; \
+	  fi && \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_r1.odb)
+
+# The second round reads the first round's routed database, kept as
+# 5_4_eco_r1.odb, from a SPEF of its own, and writes 5_route.odb again.
+eco2: eco
+	$(call staged,eco2,$(LOGS)/5_5_eco2.log,flow/eco_extract.tcl flow/eco.tcl flow/eco2.tcl flow/eco_route.tcl, \
+	  ECO|ECO ROUND TWO,eco, \
+	  rm -f $(RESULTS)/5_4_eco_edit.odb; \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract \
+	    ECO_DB=5_4_eco_r1.odb ECO_SPEF=5_4_eco_r1 NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2 NUM_CORES=$(ROUTE_CORES) && \
+	  if [ -f $(RESULTS)/5_4_eco_edit.odb ]; then \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco2_route NUM_CORES=$(ROUTE_CORES); \
+	  else \
+	    cp $(RESULTS)/5_4_eco_r1.odb $(RESULTS)/5_route.odb; \
 	  fi)
 
-final: eco
-	$(call staged,final,$(RESULTS)/6_final.gds,flow/final_pre.tcl,FINISHING,eco, \
+final: eco2
+	$(call staged,final,$(RESULTS)/6_final.gds,flow/final_pre.tcl,FINISHING,eco2, \
 	  $(ORFS) do-finish do-gds NUM_CORES=$(ROUTE_CORES))
 
 # HAND-OFF VIEWS

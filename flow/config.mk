@@ -93,5 +93,22 @@ export ECO_SLEW = 290
 # was killed for memory. At most one round.
 export ECO_ROUNDS = 1
 
+# ECO ROUND TWO
+# A second round on the first round's routed database (eco2.tcl), with the
+# SDC read again so that port budgets count from the routed tree. Clock pins
+# over ECO2_CLOCK_SLEW ps at the slow corner get one BUFx12 at their centroid
+# (sign-off allows 60 ps at TT; run r09's worst pin read 79.7 ps here and
+# 73.4 ps at TT). Port registers of clk more than ECO2_PORT_SKEW ps after the
+# mean arrival move to a net of their own tree within ECO2_PORT_REHANG um
+# (sign-off allows 46.9 ps). repair_design runs with margins in percent.
+export ECO2_CLOCK_SLEW = 60
+export ECO2_PORT_SKEW = 42
+export ECO2_PORT_REHANG = 40
+export ECO2_SLEW_MARGIN = 10
+export ECO2_CAP_MARGIN = 5
+export ECO2_SETUP_MARGIN = 15
+export ECO2_HOLD_MARGIN = 8
+export ECO2_REROUTE_NETS = u_tile_buf/mask_rdata[32]
+
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -164,13 +164,15 @@ views: final
 
 # SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if
-# any did. The clock check reads the parasitics that the sign-off run writes.
+# any did. The clock check reads the parasitics that the sign-off run
+# writes. The hand-off views are written and read back last.
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) --no-print-directory check-cells || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	{ $(MAKE) --no-print-directory views && $(MAKE) --no-print-directory check-views; } || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \
 	exit $$status
 

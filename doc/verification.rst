@@ -144,7 +144,7 @@ The gate runs repeat every run on the synthesized netlist from three random star
 Project checks
 --------------
 
-Besides the sign-off command, ``make checks`` runs the project's own scripts on the latest database, and ``make check-cells`` and ``make check-floorplan`` run with ``make signoff``. Each has a self-test that plants one fault in a copy and passes only when the check fails on it.
+Besides the sign-off command, ``make checks`` runs the project's own scripts on the latest database, and ``make check-cells``, ``make check-floorplan`` and ``make check-views`` (after ``make views``) run with ``make signoff``. Each has a self-test that plants one fault in a copy and passes only when the check fails on it.
 
 =================== ============================================== =========================================== =========================
 target              fails on                                       planted fault of its self-test              last result
@@ -162,6 +162,11 @@ target              fails on                                       planted fault
                     ``m_axi_``, ``apb_`` and ``scan_`` ports)      10 ns late                                  registers up to 84.0 ps
                     farther from the mean clock arrival than 5%                                                at SS against 46.9 ps)
                     of the period
+``check-views``     hand-off views that disagree: the LEF, the     the slow model under the fast corner's      pass on r09's views
+                    netlist and both timing models with other      voltage as the fast model, a LEF without    (``make views``)
+                    port bits or directions, a LEF size other      the ``m_axi_wvalid`` pin
+                    than the die, a supply pin with an arc, a
+                    fast clock-to-output not below the slow one
 =================== ============================================== =========================================== =========================
 
 The SDC sets no ``set_max_transition -clock_path``, so the clock-path slew script that such a limit calls for is not written. Clock slew is judged by the sign-off's electrical check against Liberty's limits.

@@ -8,11 +8,12 @@ CHECKS_ODB ?=
 CHECKS_OPENROAD_PYTHON := openroad -python -no_init -no_splash -exit
 
 .PHONY: checks checks-selftest fourstate-sim fourstate-sim-selftest scan-shift-sim scan-shift-sim-selftest \
-  check-bands check-bands-selftest check-clock check-clock-selftest
+  check-bands check-bands-selftest check-clock check-clock-selftest check-views check-views-selftest
 
 checks: fourstate-sim scan-shift-sim check-bands check-clock
 
-checks-selftest: fourstate-sim-selftest scan-shift-sim-selftest check-bands-selftest check-clock-selftest
+checks-selftest: fourstate-sim-selftest scan-shift-sim-selftest check-bands-selftest check-clock-selftest \
+  check-views-selftest
 
 # FOUR-STATE SIMULATION
 # Reads rtl/*.sv, tests/fourstate/prs_fourstate_tb.sv, tb/models/ICGx2_ASAP7_75t_L.sv
@@ -153,3 +154,31 @@ check-clock-selftest:
 	@awk '/^FAIL SS: bp_\* registers up to / && $$7 > 9000 { found = 1 } END { exit !found }' $(CLOCK_FAULT)/skew.log || \
 	  { echo "check-clock-selftest: the late register was not reported"; exit 1; }
 	@echo "check-clock-selftest: the unparsed line and the late register were found"
+
+# HAND-OFF VIEWS
+# Reads build/handoff (make views) and the final DEF for the die.
+check-views:
+	python3 scripts/check_views.py --handoff build/handoff
+
+# The planted copy has a fast model that is the slow one under the fast
+# corner's voltage, as a session with both corners loaded writes it, and an
+# abstract that lost the pin of m_axi_wvalid.
+VIEWS_FAULT := $(CHECKS_BUILD)/views_fault
+check-views-selftest:
+	@rm -rf $(VIEWS_FAULT) && mkdir -p $(VIEWS_FAULT)
+	for view in basilisk_prs.gds basilisk_prs.spef basilisk_prs.v basilisk_prs.sdc basilisk_prs_slow.lib; do \
+	  ln -s $(abspath build/handoff)/$$view $(VIEWS_FAULT)/$$view; \
+	done
+	sed 's/^\( *nom_voltage *: *\)0\.63;/\10.77;/' build/handoff/basilisk_prs_slow.lib > $(VIEWS_FAULT)/basilisk_prs_fast.lib
+	test "$$(diff build/handoff/basilisk_prs_slow.lib $(VIEWS_FAULT)/basilisk_prs_fast.lib | grep -c '^<')" = 1
+	awk '/^  PIN m_axi_wvalid$$/ { skip = 1 } !skip { print } skip && /^  END m_axi_wvalid$$/ { skip = 0 }' \
+	  build/handoff/basilisk_prs.lef > $(VIEWS_FAULT)/basilisk_prs.lef
+	test "$$(grep -c '^  PIN ' $(VIEWS_FAULT)/basilisk_prs.lef)" = "$$(( $$(grep -c '^  PIN ' build/handoff/basilisk_prs.lef) - 1 ))"
+	@status=0; python3 scripts/check_views.py --handoff $(VIEWS_FAULT) > $(VIEWS_FAULT)/check.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|VIEWS|check_views)' $(VIEWS_FAULT)/check.log || true; \
+	if [ $$status -ne 1 ]; then echo "check-views-selftest: exit status $$status, not 1"; exit 1; fi
+	@grep -q '^FAIL clock to output: .* [1-9][0-9]* not faster' $(VIEWS_FAULT)/check.log || \
+	  { echo "check-views-selftest: the slow delays in the fast model were not reported"; exit 1; }
+	@grep -q '^FAIL LEF: 1447 port bits; 1 missing m_axi_wvalid' $(VIEWS_FAULT)/check.log || \
+	  { echo "check-views-selftest: the missing LEF pin was not reported"; exit 1; }
+	@echo "check-views-selftest: the slow fast model and the missing pin were found"

@@ -43,6 +43,52 @@ if {$spef ne ""} {
   source $rc_script
   estimate_parasitics -placement
 }
+# Drivers whose nets the parasitics leave out, whole or in part (run r09:
+# the sign-off's SPEF names nets with plain slashes, which 6_final.odb
+# escapes, so over a thousand clock nets were timed without wires). A driver
+# with no load, such as the tree builder's dummy loads, has nothing to time:
+# it is counted apart.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set section ""
+set counts [dict create whole 0 idle 0 partial 0]
+foreach line [split $annotation \n] {
+  set line [string trim $line]
+  if {[regexp {^Found [0-9]+ unannotated drivers} $line]} {
+    set section whole
+  } elseif {[regexp {^Found [0-9]+ partially unannotated drivers} $line]} {
+    set section partial
+  } elseif {$line ne "" && $section ne ""} {
+    # A port's net carries the port's name.
+    # A driver that is found but has no net drives nothing; one that is not
+    # found counts as loaded.
+    set net ""
+    set loads -1
+    set pin [get_pins -quiet $line]
+    if {[llength $pin] == 1} {
+      set net [get_nets -quiet -of_objects $pin]
+      set loads 0
+    } elseif {[llength [get_ports -quiet $line]] == 1} {
+      set net [get_nets -quiet $line]
+      set loads 0
+    }
+    if {[llength $net] == 1 && $net ne "NULL"} {
+      foreach load [get_pins -quiet -of_objects $net] {
+        if {[get_property $load direction] eq "input"} { incr loads }
+      }
+      set port [get_ports -quiet [get_name $net]]
+      if {[llength $port] == 1 && [get_property $port direction] eq "output"} { incr loads }
+    }
+    if {$section eq "whole" && $loads == 0} {
+      dict incr counts idle
+    } else {
+      dict incr counts $section
+      puts "UNANNOTATED_DRIVER $section $line"
+    }
+  }
+}
+puts "UNANNOTATED [dict get $counts whole] [dict get $counts partial] [dict get $counts idle]"
 set ::clock_tree_built 1
 set ::env(SDC_MODE) func
 read_sdc $sdc
@@ -138,8 +184,15 @@ def prepare():
     if "FLOW_HOME" not in os.environ:
         stop("FLOW_HOME is not set")
     kit = Path(os.environ["FLOW_HOME"]) / "platforms/asap7"
+    parasitics = Path(args.parasitics).resolve()
+    spefs = {corner: parasitics / f"{corner}.spef" for corner in CORNERS}
+    present = [corner for corner, path in spefs.items() if path.is_file()]
     if args.odb:
         database = Path(args.odb).resolve()
+    elif present:
+        # The sign-off's parasitics come with the copy of the final database
+        # that they were extracted from, whose names they use.
+        database = parasitics.parent / "layout/final.odb"
     else:
         found = [RESULTS / stage for stage in STAGES if (RESULTS / stage).is_file()]
         if not found:
@@ -151,9 +204,6 @@ def prepare():
         stop(f"{SDC} not found")
     rc_script = kit / "setRC.tcl"
 
-    parasitics = Path(args.parasitics).resolve()
-    spefs = {corner: parasitics / f"{corner}.spef" for corner in CORNERS}
-    present = [corner for corner, path in spefs.items() if path.is_file()]
     if present and len(present) != len(CORNERS):
         stop(f"{parasitics} has SPEF for {', '.join(present)} only")
     for corner in present:
@@ -215,7 +265,7 @@ def run(corner, script):
         return f"{corner}: the session ran past {SESSION_SECONDS} s"
     log.write_text(result.stdout + result.stderr)
     report.write_text("".join(line + "\n" for line in result.stdout.splitlines()
-                              if re.match(r"(SESSION|CLOCK|REG|PORT|AREA|END)\b", line)))
+                              if re.match(r"(SESSION|CLOCK|REG|PORT|AREA|UNANNOTATED|END)\b", line)))
     if result.returncode != 0:
         return f"{corner}: openroad exited with {result.returncode}, see {log}"
     return None
@@ -246,6 +296,7 @@ for corner in CORNERS:
     ports = {prefix: set() for prefix in INTERFACES}
     kind = None
     ended = False
+    unannotated = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
         try:
@@ -260,14 +311,21 @@ for corner in CORNERS:
                 ports[fields[1]].add(fields[2])
             elif fields[0] == "AREA" and len(fields) == 5:
                 area = [float(value) for value in fields[1:]]
+            elif fields[0] == "UNANNOTATED" and len(fields) == 4:
+                unannotated = [int(value) for value in fields[1:]]
             elif fields[0] == "END" and len(fields) == 1:
                 ended = True
             else:
                 raise ValueError
         except (IndexError, ValueError):
             stop(f"{path}:{number}: unparsed line: {line}")
-    if kind is None or not ended:
+    if kind is None or not ended or unannotated is None:
         stop(f"{path} is incomplete")
+    if unannotated[0] or unannotated[1]:
+        failures.append(f"{corner}: {unannotated[0]} drivers of loaded nets without parasitics and "
+                        f"{unannotated[1]} with part of them")
+    print(f"check_clock: {corner} parasitics: {unannotated[0]} loaded and {unannotated[2]} unloaded drivers "
+          f"without, {unannotated[1]} with part")
     tables[corner] = (kind, clocks, registers, ports)
 if area is None:
     stop("no area in the reports")

@@ -129,15 +129,19 @@ check-clock:
 	python3 scripts/check_clock.py --build $(CHECKS_BUILD)/clock $(if $(CHECKS_ODB),--odb $(CHECKS_ODB))
 
 # The session reports of a real run are judged again with an unparsed line
-# added, and with one blend-port register moved 10 ns later at SS.
+# added, with one blend-port register moved 10 ns later at SS, and with five
+# loaded drivers at SS left without parasitics.
 CLOCK_FAULT := $(CHECKS_BUILD)/clock_fault
 check-clock-selftest:
-	@mkdir -p $(CLOCK_FAULT)/unparsed $(CLOCK_FAULT)/skew
+	@mkdir -p $(CLOCK_FAULT)/unparsed $(CLOCK_FAULT)/skew $(CLOCK_FAULT)/unannotated
 	@status=0; python3 scripts/check_clock.py --build $(CLOCK_FAULT)/run $(if $(CHECKS_ODB),--odb $(CHECKS_ODB)) \
 	  > $(CLOCK_FAULT)/run.log 2>&1 || status=$$?; \
 	if [ $$status -gt 1 ]; then cat $(CLOCK_FAULT)/run.log; exit 1; fi
 	cp $(CLOCK_FAULT)/run/*.report $(CLOCK_FAULT)/unparsed/
 	cp $(CLOCK_FAULT)/run/*.report $(CLOCK_FAULT)/skew/
+	cp $(CLOCK_FAULT)/run/*.report $(CLOCK_FAULT)/unannotated/
+	sed -i 's/^UNANNOTATED 0 /UNANNOTATED 5 /' $(CLOCK_FAULT)/unannotated/SS.report
+	grep -q '^UNANNOTATED 5 ' $(CLOCK_FAULT)/unannotated/SS.report
 	echo "REG skew report line" >> $(CLOCK_FAULT)/unparsed/SS.report
 	register=$$(awk 'FNR == NR && $$1 == "REG" { clocked[$$2] = 1; next } \
 	  $$1 == "PORT" && $$2 == "bp_" && ($$3 in clocked) { print $$3; exit }' \
@@ -145,7 +149,7 @@ check-clock-selftest:
 	test -n "$$register"; \
 	register="$$register" awk '$$1 == "REG" && $$2 == ENVIRON["register"] && $$3 == "clk" { $$4 += 10000; $$5 += 10000 } 1' \
 	  $(CLOCK_FAULT)/run/SS.report > $(CLOCK_FAULT)/skew/SS.report
-	@for case in unparsed skew; do \
+	@for case in unparsed skew unannotated; do \
 	  status=0; python3 scripts/check_clock.py --reports $(CLOCK_FAULT)/$$case > $(CLOCK_FAULT)/$$case.log 2>&1 || status=$$?; \
 	  grep -E '^(FAIL|CLOCK|check_clock)' $(CLOCK_FAULT)/$$case.log || true; \
 	  if [ $$status -eq 0 ]; then echo "check-clock-selftest: $$case passed"; exit 1; fi; \
@@ -153,7 +157,9 @@ check-clock-selftest:
 	@grep -q 'unparsed line' $(CLOCK_FAULT)/unparsed.log || { echo "check-clock-selftest: no unparsed line"; exit 1; }
 	@awk '/^FAIL SS: bp_\* registers up to / && $$7 > 9000 { found = 1 } END { exit !found }' $(CLOCK_FAULT)/skew.log || \
 	  { echo "check-clock-selftest: the late register was not reported"; exit 1; }
-	@echo "check-clock-selftest: the unparsed line and the late register were found"
+	@grep -q '^FAIL SS: 5 drivers of loaded nets without parasitics' $(CLOCK_FAULT)/unannotated.log || \
+	  { echo "check-clock-selftest: the drivers without parasitics were not reported"; exit 1; }
+	@echo "check-clock-selftest: the unparsed line, the late register and the missing parasitics were found"
 
 # HAND-OFF VIEWS
 # Reads build/handoff (make views) and the final DEF for the die.

@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 SIGNOFF_CONFIG := signoff/basilisk_prs.toml
 
-.PHONY: synth floorplan place cts grt route_first route eco eco2 final views signoff picture model vectors ci \
+.PHONY: synth floorplan place cts grt route_first route eco eco2 eco3 final views signoff picture model vectors ci \
   check-floorplan check-floorplan-selftest
 
 # STAGE STAMPS
@@ -140,10 +140,24 @@ eco2: eco
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco2_route NUM_CORES=$(ROUTE_CORES); \
 	  else \
 	    cp $(RESULTS)/5_4_eco_r1.odb $(RESULTS)/5_route.odb; \
-	  fi)
+	  fi && \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_r2.odb)
 
-final: eco2
-	$(call staged,final,$(RESULTS)/6_final.gds,flow/final_pre.tcl,FINISHING,eco2, \
+# The third round reads the second round's routed database, kept as
+# 5_4_eco_r2.odb, and writes 5_route.odb again (eco_round.tcl).
+eco3: eco2
+	$(call staged,eco3,$(LOGS)/5_6_eco3.log,flow/eco_extract.tcl flow/eco.tcl flow/eco_lib.tcl flow/eco_round.tcl \
+	  flow/eco_route.tcl,ECO|ECO ROUND THREE,eco2, \
+	  rm -f $(RESULTS)/5_4_eco_edit.odb; \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco3_extract \
+	    ECO_DB=5_4_eco_r2.odb ECO_SPEF=5_4_eco_r2 NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_6_eco3 \
+	    ECO_ROUND=3 ECO_IN=5_4_eco_r2.odb ECO_IN_SPEF=5_4_eco_r2 NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco3_route NUM_CORES=$(ROUTE_CORES) && \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_r3.odb)
+
+final: eco3
+	$(call staged,final,$(RESULTS)/6_final.gds,flow/final_pre.tcl,FINISHING,eco3, \
 	  $(ORFS) do-finish do-gds NUM_CORES=$(ROUTE_CORES))
 
 # HAND-OFF VIEWS

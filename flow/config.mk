@@ -110,5 +110,17 @@ export ECO2_SETUP_MARGIN = 15
 export ECO2_HOLD_MARGIN = 8
 export ECO2_REROUTE_NETS = u_tile_buf/mask_rdata[32]
 
+# ECO ROUND THREE
+# Rounds from the third on (eco_round.tcl) make no new clock net: a clock
+# net with a pin over ECO3_CLOCK_SLEW ps at the slow corner gets a larger
+# driver (run r10: 65.5 ps at TT at a pin that read 56.7 ps at the slow
+# corner on r09). Hold strings go to ECO3_HOLD_MARGIN ps, setup sizing to
+# ECO3_SETUP_MARGIN ps; repair_design runs with margins in percent.
+export ECO3_CLOCK_SLEW = 52
+export ECO3_HOLD_MARGIN = 10
+export ECO3_SETUP_MARGIN = 15
+export ECO3_SLEW_MARGIN = 10
+export ECO3_CAP_MARGIN = 5
+
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -98,3 +98,8 @@ Project checks
 check_cells (netlist and database), check_floorplan, the four-state simulation, the scan shift simulation (16 chains, 17,626 flops), check_bands and check_views pass.
 
 check_clock now reads the sign-off's own copy of the final database with its SPEF. On r09 it had read ``6_final.odb``, whose tree-builder net names escape their slashes while the SPEF's do not, so over a thousand clock nets went without parasitics (``STA-1650``, net not found) and its arrivals came out low (464.5 ps against sign-off's 518.2 for ``gen_write_reg[2].color[20]``); that was the difference between the two that r09 left open. The check now also fails when a driver with loads has no parasitics. In ``make signoff`` it failed: 1,715 drivers without parasitics, which were 1,710 dummy loads of the tree builder, two unread inputs and three clock buffers that the two rounds' moves left without loads. None of them drives a pin, so the check now counts drivers without loads apart. Its run after the change is in the README's table.
+
+Next round
+----------
+
+The third round (``eco3`` stage, ``flow/eco_round.tcl``) makes no new clock net and times hold on extracted wires only. Its edit session ran once on this run's routed database, outside the stage, to try the script: at the slow corner it found 125 setup endpoints under 15 ps, 248 hold endpoints under 10 ps, 25 clock pins over 52 ps and 36 drivers over 290 ps or their capacitance limit; it resized 4 clock drivers from BUFx12 to BUFx12f (the leaf nets of ``write_reg_clk[2]``, ``[6]`` and two of ``[7]``), ``repair_design`` inserted 8 buffers in 40 nets, ``repair_timing`` resized 27 cells (12 up, 15 Vt), and 263 BUFx2 went to the 248 hold endpoints; 299 instances were new or resized and 588 nets would be routed again. That database was not routed; the stage has not run.

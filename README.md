@@ -51,7 +51,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/basilisk_prs.toml --only lock,design,bench,mutants`, the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database and the floorplan and scan check with its self-test.
 
-Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`, `cts`, `grt` (global routing), `route_first` and `route` (detailed routing in two stages: the router's three full passes, then stepped repair passes), `eco` (one round on the routed database: clock sinks and drivers over their slew limits, setup, hold and antenna repair; extraction, edits and routing each in a session of its own), `eco2` (a second round on the first round's routed database), `final`, `views` (hand-off views), `signoff` (every stage to GDS, the sign-off command and the project's own checks), `model` (Murphi models), `vectors` (bench vectors from the reference model), `check-cells`, `checks` and `check-views`. `build/` is a link to a folder under `/var/cache`, made by hand; each stage reruns only when its inputs' content changes.
+Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`, `cts`, `grt` (global routing), `route_first` and `route` (detailed routing in two stages: the router's three full passes, then stepped repair passes), `eco` (one round on the routed database: clock sinks and drivers over their slew limits, setup, hold and antenna repair; extraction, edits and routing each in a session of its own), `eco2` (a second round on the first round's routed database), `eco3` (a third, which makes no new clock net), `final`, `views` (hand-off views), `signoff` (every stage to GDS, the sign-off command and the project's own checks), `model` (Murphi models), `vectors` (bench vectors from the reference model), `check-cells`, `checks` and `check-views`. `build/` is a link to a folder under `/var/cache`, made by hand; each stage reruns only when its inputs' content changes.
 
 ## Contents
 
@@ -63,8 +63,8 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 
 ## Open items
 
-- Two ECO rounds have run (r09, r10). The second left setup at -7.29 ps at SS (6 endpoints) and made hold worse at FF (-17.08 ps, 13 endpoints; r09: -13.60): the BUFx12 that it put at far clock pins moved their clocks later, and its edit session, which had no wires for the new clock nets, saw about a third of the delay (46.8 ps at FF in sign-off for `eco_r2_clkbuf_124190`, a buffer at a single far pin at the end of the same 40 um wire). A buffer at a single far pin leaves its wire as long as before and only adds a stage. A third round, with no clock edits or with the new clock nets timed on estimated wires before hold repair, is not written; a round with the router takes about 1 h 50 min (r10: 6,564 s).
-- `flow/eco2.tcl` repeats the legalization and wire removal of the first round's procedure in `flow/eco.tcl`, which stays as it ran r09's round so that the first round's stage stays valid. The two belong in one procedure when the first round next runs.
+- Two ECO rounds have run (r09, r10). The second left setup at -7.29 ps at SS (6 endpoints) and made hold worse at FF (-17.08 ps, 13 endpoints; r09: -13.60): the BUFx12 that it put at far clock pins moved their clocks later, and its edit session, which had no wires for the new clock nets, saw about a third of the delay (46.8 ps at FF in sign-off for `eco_r2_clkbuf_124190`, a buffer at a single far pin at the end of the same 40 um wire). A buffer at a single far pin leaves its wire as long as before and only adds a stage. A third round (`eco3`, `flow/eco_round.tcl`) makes no new clock net: it gives a clock net with a pin over 52 ps at the slow corner a larger driver, then runs `repair_design`, setup sizing to 15 ps and BUFx2 strings to a 10 ps hold margin, all on extracted wires. Its edit session ran once on r10's routed database, outside the stage (4 clock drivers from BUFx12 to BUFx12f, 8 buffers from `repair_design`, 27 cells resized for setup, 263 hold buffers at 248 endpoints, 299 new or resized instances, 588 nets to route again); it has not been routed or signed off. `make signoff` now runs it; a round with the router takes about 1 h 50 min (r10: 6,564 s).
+- `flow/eco2.tcl` repeats the legalization and wire removal of the first round's procedure in `flow/eco.tcl`, and `flow/eco_lib.tcl` holds them once more for the third round on, because `eco.tcl` and `eco2.tcl` stay as they ran the rounds of r09 and r10, so that those stages stay valid. They belong in one place when the first round next runs.
 - The clock tree builder places leaf buffers of the gated write-register trees up to 45 um from part of their sinks (already in the clock tree database; average sink wire 90.4 um for `write_reg_clk[1]`), and hangs the `u_decomp/g_cycle[0]` clock gate on a leaf 86 um away. The two ECO rounds repaired the sinks they found; 2 clock pins stay over the 60 ps slew limit at TT (worst 65.5 ps). The rounds judge clock slew at the slow corner, while sign-off judges it at TT, which the ECO sessions do not load; `gen_write_reg[7].color[13]` read 56.7 ps at the slow corner in the flow's timing of r09 and 65.5 ps at TT in r10's sign-off. Fixing the tree builder's leaves needs the clock tree stage and everything after it rerun, about twelve hours of runs on this machine; not started.
 - 56 pins miss the 320 ps slew limit at SS, 43 at TT and 85 at FF. The worst are on long nets of BUFx12 drivers along the macro row (`u_tile_buf/_6808_/B2`, 358 ps at SS) and in the packer (`u_pack/_16554_/A2`, 354 ps at FF). The second round's `repair_design` found the slews on the extracted wires and inserted 61 buffers in 83 nets, but chose them without wires on the new nets.
 - Each router step that visits every worker takes about 40 minutes at 10 threads and 40 to 45 GB on this design (peak 45.4 GB of 47 GB in r09, 43.0 GB in r10), also when it routes nothing; steps that visit only workers with a violation take seconds to minutes. The cause of the per-worker cost (the supply vias under the M2 rails and at the M5 straps are the likely share) was not measured. The first route part has not been rerun since the r07 diagnostic route wrote its database; it takes about three hours.

@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 SIGNOFF_CONFIG := signoff/basilisk_prs.toml
 
-.PHONY: synth floorplan place cts grt route_first route eco eco2 eco3 final views signoff picture model vectors ci \
+.PHONY: synth floorplan place cts grt route_first route eco eco2 eco3 eco4 final views signoff picture model vectors ci \
   check-floorplan check-floorplan-selftest
 
 # STAGE STAMPS
@@ -156,8 +156,20 @@ eco3: eco2
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco3_route NUM_CORES=$(ROUTE_CORES) && \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_r3.odb)
 
-final: eco3
-	$(call staged,final,$(RESULTS)/6_final.gds,flow/final_pre.tcl,FINISHING,eco3, \
+# The fourth round reads the third round's routed database, kept as
+# 5_4_eco_r3.odb, and writes 5_route.odb again (eco4.tcl).
+eco4: eco3
+	$(call staged,eco4,$(LOGS)/5_7_eco4.log,flow/eco_extract.tcl flow/eco.tcl flow/eco_lib.tcl flow/eco4.tcl \
+	  flow/eco_route.tcl,ECO|ECO ROUND FOUR,eco3, \
+	  rm -f $(RESULTS)/5_4_eco_edit.odb; \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_eco4_extract \
+	    ECO_DB=5_4_eco_r3.odb ECO_SPEF=5_4_eco_r3 NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco4.tcl RUN_LOG_NAME_STEM=5_7_eco4 NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_7_eco4_route NUM_CORES=$(ROUTE_CORES) && \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_r4.odb)
+
+final: eco4
+	$(call staged,final,$(RESULTS)/6_final.gds,flow/final_pre.tcl,FINISHING,eco4, \
 	  $(ORFS) do-finish do-gds NUM_CORES=$(ROUTE_CORES))
 
 # HAND-OFF VIEWS

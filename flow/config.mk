@@ -122,5 +122,24 @@ export ECO3_SETUP_MARGIN = 15
 export ECO3_SLEW_MARGIN = 10
 export ECO3_CAP_MARGIN = 5
 
+# ECO ROUND FOUR
+# A fourth round on the third round's routed database (eco4.tcl). Buffers in
+# ECO4_REMOVE_BUFFERS come out (run r11: the third round's repair_design put
+# u_unpack/wire24508 on a net of 72 loads, 30.6 ps on 39 of the 45 setup
+# misses). Signal nets with load pins over ECO4_SLEW ps at either corner get
+# one BUFx12f repeater (sign-off allows 320 ps). Clock pins over
+# ECO4_CLOCK_SLEW ps at the slow corner move to a leaf of their own tree and
+# depth within ECO4_CLOCK_REHANG um whose pins read under ECO4_CLOCK_TARGET
+# ps (run r11: 66.1 ps at TT, limit 60, at pins that read about 57 ps at the
+# slow corner). Setup sizing to ECO4_SETUP_MARGIN ps, hold strings to
+# ECO4_HOLD_MARGIN ps; no repair_design.
+export ECO4_REMOVE_BUFFERS = u_unpack/wire24508
+export ECO4_SLEW = 290
+export ECO4_CLOCK_SLEW = 50
+export ECO4_CLOCK_REHANG = 25
+export ECO4_CLOCK_TARGET = 45
+export ECO4_SETUP_MARGIN = 15
+export ECO4_HOLD_MARGIN = 10
+
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -51,7 +51,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/basilisk_prs.toml --only lock,design,bench,mutants`, the flow through placement with its constraint, macro and supply checks, `signoff run --early` on the placed database and the floorplan and scan check with its self-test.
 
-Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`, `cts`, `grt` (global routing), `route_first` and `route` (detailed routing in two stages: the router's three full passes, then stepped repair passes), `eco` (one round on the routed database: clock sinks and drivers over their slew limits, setup, hold and antenna repair; extraction, edits and routing each in a session of its own), `eco2` (a second round on the first round's routed database), `eco3` (a third, which makes no new clock net), `final`, `views` (hand-off views), `signoff` (every stage to GDS, the sign-off command and the project's own checks), `model` (Murphi models), `vectors` (bench vectors from the reference model), `check-cells`, `checks` and `check-views`. `build/` is a link to a folder under `/var/cache`, made by hand; each stage reruns only when its inputs' content changes.
+Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`, `cts`, `grt` (global routing), `route_first` and `route` (detailed routing in two stages: the router's three full passes, then stepped repair passes), `eco` (one round on the routed database: clock sinks and drivers over their slew limits, setup, hold and antenna repair; extraction, edits and routing each in a session of its own), `eco2` (a second round on the first round's routed database), `eco3` (a third, which makes no new clock net), `eco4` (a fourth: named buffers out, repeaters on long nets, clock pins to a nearer leaf), `final`, `views` (hand-off views), `signoff` (every stage to GDS, the sign-off command and the project's own checks), `model` (Murphi models), `vectors` (bench vectors from the reference model), `check-cells`, `checks` and `check-views`. `build/` is a link to a folder under `/var/cache`, made by hand; each stage reruns only when its inputs' content changes.
 
 ## Contents
 

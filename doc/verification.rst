@@ -149,21 +149,21 @@ Besides the sign-off command, ``make checks`` runs the project's own scripts on 
 =================== ============================================== =========================================== =========================
 target              fails on                                       planted fault of its self-test              last result
 =================== ============================================== =========================================== =========================
-``check-cells``     a cell outside the approved list, an SLVT      cells of ``tests/cases/banned_cells.v``     pass on r11 (netlist and
+``check-cells``     a cell outside the approved list, an SLVT      cells of ``tests/cases/banned_cells.v``     pass on r12 (netlist and
                     flop or clock-tree cell, SLVT above 28%                                                    database)
-``check-floorplan`` outline, utilization, macro row and channels,  a blend-port pin on the south edge, M8 as   pass on r11's final
+``check-floorplan`` outline, utilization, macro row and channels,  a blend-port pin on the south edge, M8 as   pass on r12's final
                     pin sides, routing layers, M7 bands, scan      top routing layer, a scan flop with its SE  database
                     chains                                         and SI pins open
-``fourstate-sim``   a control output unknown after a reset, or a   no reset on ``m_axi_awvalid``               pass at ``65da2f6``, again in r11
+``fourstate-sim``   a control output unknown after a reset, or a   no reset on ``m_axi_awvalid``               pass at ``65da2f6``, again in r12
                     payload unknown while its valid is high
-``scan-shift-sim``  a chain that drops or corrupts a bit           a cut scan input, an open scan enable       16 of 16 chains on r11
-``check-bands``     a block shape on M7 inside a reserved band     an M7 wire and a supply strap in bands      clean on r11
-``check-clock``     port registers (of the ``bp_``, ``tl_``,       an unparsed report line, a register moved   pass on r11 (``scan_*``
+``scan-shift-sim``  a chain that drops or corrupts a bit           a cut scan input, an open scan enable       16 of 16 chains on r12
+``check-bands``     a block shape on M7 inside a reserved band     an M7 wire and a supply strap in bands      clean on r12
+``check-clock``     port registers (of the ``bp_``, ``tl_``,       an unparsed report line, a register moved   pass on r12 (``scan_*``
                     ``m_axi_``, ``apb_`` and ``scan_`` ports)      10 ns late, five loaded drivers without     registers 43.3 ps at SS,
                     farther from the mean clock arrival than 5%    parasitics                                  as in sign-off)
                     of the period; a loaded driver without
                     parasitics
-``check-views``     hand-off views that disagree: the LEF, the     the slow model under the fast corner's      pass on r11's views
+``check-views``     hand-off views that disagree: the LEF, the     the slow model under the fast corner's      pass on r12's views
                     netlist and both timing models with other      voltage as the fast model, a LEF without    (``make views``)
                     port bits or directions, a LEF size other      the ``m_axi_wvalid`` pin
                     than the die, a supply pin with an arc, a

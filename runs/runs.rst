@@ -18,6 +18,7 @@ r08b  stages of ``6164d65``    sign-off     -57.72    -2,310     -8.04    0     
 r09   ``7526bf8``              sign-off     -9.04     -160       -13.60   0          0       78,077      14,001     ``r09_eco.rst``
 r10   ``32ef1ed``              sign-off     -7.29     -13        -17.08   0          0       78,077      14,028     ``r10_eco2.rst``
 r11   ``994bcfc``              sign-off     -24.72    -436       +9.65    0          0       78,077      14,049     ``r11_eco3.rst``
+r12   ``93495fb``              sign-off     +6.80     0          +5.20    0          0       78,077      14,057     ``r12_eco4.rst``
 ===== ======================== ============ ========= ========== ======== ========== ======= =========== ========== ==========================
 
 Cells are counted at synthesis. Hold is not judged before the clock tree. Slack after the clock tree is from placement parasitics with propagated clocks, at global route from global-route parasitics, hold at FF. r06's area is read after the tree. r07's slack is from the repair ahead of detailed routing, with global-route parasitics, and its DRC count is the router's own after its second pass. No DRC deck was run before r08. r08 and r08b are sign-off figures (setup at SS, hold at FF, the deck's DRC markers on its sampled windows, the placed cell area); r08 ran the stages of ``2f77762`` with no ECO round (``ECO_ROUNDS = 0``) and lost the router's patch wires in the ECO stage; r08b kept them. r09 ran one ECO round on r08's routed database with the stages of ``7526bf8``; r10 ran a second round on r09's routed database with the ``eco2`` stage of ``32ef1ed``.

@@ -74,4 +74,4 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 - `prs_axi_mgr` holds a second spill slot (`spill_pending`) that the sequencer never lets fill, so four branches of it are dead logic. The RTL is frozen, so it stays, listed here.
 - The bench allows a core reset to drop responses sent up to 12 `pclk` and two `clk` cycles before it from `DONE_COUNT`, slightly more than the 12 `pclk` cycles of the status lag that the interface note gives.
 - `DONE_COUNT` wrapping at 65,536 responses is not exercised.
-- CI reuses the build folder's unchanged stages, since stage hashes no longer include the checkout's path: `.ci/run` on a clean clone of `2d8a601` took 6 min 51 s with synthesis, floorplan and placement taken from the build folder. From an empty build folder it takes about 38 minutes (37 min 48 s on a clean clone of `daa49a3`), over the 20-minute aim, because placement takes about 22 minutes.
+- CI reuses the build folder's unchanged stages, since stage hashes no longer include the checkout's path: `.ci/run` on a clean clone of `5f9f2f4` took 7 min 11 s with synthesis, floorplan and placement taken from the build folder. From an empty build folder it takes about 38 minutes (37 min 48 s on a clean clone of `daa49a3`), over the 20-minute aim, because placement takes about 22 minutes.

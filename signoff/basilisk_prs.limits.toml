@@ -79,3 +79,10 @@ max = 600
 [[goal]]
 figure = "bench_refill_raw_cycles"
 max = 600
+
+# OUTLINE FIXED AT RTL FREEZE
+# 263.25 x 175.5 um die, 3:2, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 46200.3
+max = 46200.4

@@ -207,18 +207,25 @@ check-floorplan:
 	  $(if $(CHECK_ODB),CHECK_ODB=$(CHECK_ODB))
 
 # The check must reject a flow whose signal layers reach M8, a blend-port pin
-# moved to the south edge and a scan flop whose SE and SI pins are left open,
-# so this target passes only when each fails on its own item.
+# moved to the south edge, a scan flop whose SE and SI pins are left open and
+# the upper mask macro moved down onto the lower one, so this target passes
+# only when each fails on its own item.
 SELFTEST := $(WORK_HOME)/selftest
 check-floorplan-selftest: place
 	@mkdir -p $(SELFTEST)
 	@printf '%s\n' 'read_db $(RESULTS)/3_place.odb' \
+	  'set columns {}; foreach inst [[ord::get_db_block] getInsts] { if {[[$$inst getMaster] isBlock]} { dict incr columns [[$$inst getBBox] xMin] } }' \
+	  'set mask_x [lindex [dict keys [dict filter $$columns value 2]] 0]' \
 	  'place_pin -pin_name bp_req_valid -layer M5 -location {20 0} -pin_size {0.024 0.2} -force_to_die_boundary' \
 	  'foreach inst [[ord::get_db_block] getInsts] { if {[string match SDFH* [[$$inst getMaster] getName]]} { [$$inst findITerm SE] disconnect; [$$inst findITerm SI] disconnect; break } }' \
+	  'set stack {}; foreach inst [[ord::get_db_block] getInsts] { set box [$$inst getBBox]; if {[[$$inst getMaster] isBlock] && [$$box xMin] == $$mask_x} { lappend stack [list [$$box yMin] $$inst] } }' \
+	  'lassign [lsort -integer -index 0 $$stack] lower upper; set lower_box [[lindex $$lower 1] getBBox]' \
+	  '[lindex $$upper 1] setPlacementStatus PLACED; [lindex $$upper 1] setLocation [$$lower_box xMin] [$$lower_box yMax]' \
 	  'write_db $(SELFTEST)/moved_pin.odb' > $(SELFTEST)/move_pin.tcl
 	@openroad -no_init -no_splash -exit $(SELFTEST)/move_pin.tcl > $(SELFTEST)/move_pin.log
 	@for case in "routing layers:MAX_ROUTING_LAYER=M8" "pin sides:CHECK_ODB=$(SELFTEST)/moved_pin.odb" \
-	    "scan enable:CHECK_ODB=$(SELFTEST)/moved_pin.odb" "scan chains:CHECK_ODB=$(SELFTEST)/moved_pin.odb"; do \
+	    "scan enable:CHECK_ODB=$(SELFTEST)/moved_pin.odb" "scan chains:CHECK_ODB=$(SELFTEST)/moved_pin.odb" \
+	    "macro spacing:CHECK_ODB=$(SELFTEST)/moved_pin.odb"; do \
 	  item=$${case%%:*}; setting=$${case#*:}; \
 	  if $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=selftest \
 	      $$setting > $(SELFTEST)/check.log 2>&1; then \

@@ -169,49 +169,92 @@ def channel_width(facing):
 # West to east: the mask channel, the two stacked mask macros (pins west),
 # then for each position the buffer 0 macro mirrored with pins east, the
 # position's channel and the buffer 1 macro with pins west. Macros of
-# neighbouring positions stand back to back.
+# neighbouring positions stand back to back, a spacing gap apart.
 mask_channel, mask_pins = channel_width([mask[0], mask[1]])
 channels = {}
 for position in positions:
     channels[position] = channel_width([color[(0, position)], color[(1, position)]])
 
+# MACRO GAPS
+# Every pin shape of a macro must stand a wide-metal spacing from a
+# neighbour's obstruction, which covers the neighbour's whole outline. The
+# kit's macros have M4 pin shapes 0 and 48 nm from their edges (the supply
+# pins run to 48 nm from the back edge), while wide M4 needs 72 nm, so no
+# two macros abut. Each gap is the largest shortfall at the facing edges.
+def wide_spacing(layer):
+    if layer.hasV55SpacingRules():
+        return layer.findV55Spacing(layer.getWidth() * 1000, layer.getWidth() * 1000)
+    return layer.getSpacing()
+
+
+def edge_need(master, edge, mirrored=False):
+    if mirrored:
+        edge = {"west": "east", "east": "west"}.get(edge, edge)
+    need = 0
+    for mterm in master.getMTerms():
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                layer = box.getTechLayer()
+                if layer is None or layer.getType() != "ROUTING":
+                    continue
+                clearance = {"south": box.yMin(), "north": master.getHeight() - box.yMax(),
+                             "west": box.xMin(), "east": master.getWidth() - box.xMax()}[edge]
+                need = max(need, wide_spacing(layer) - clearance)
+    return need
+
+
+def site_gap(need):
+    return -(-need // site_width) * site_width
+
+
 mask_width = max(inst.getMaster().getWidth() for inst in mask.values())
 color_width = max(inst.getMaster().getWidth() for inst in color.values())
 color_height = max(inst.getMaster().getHeight() for inst in color.values())
-mask_height = sum(inst.getMaster().getHeight() for inst in mask.values())
-row_width = mask_channel + mask_width + sum(2 * color_width + channels[p][0] for p in positions)
+mask_gap = max(edge_need(mask[0].getMaster(), "north"), edge_need(mask[1].getMaster(), "south"))
+mask_back = site_gap(max([edge_need(inst.getMaster(), "east") for inst in mask.values()]
+                         + [edge_need(inst.getMaster(), "west", mirrored=True) for inst in color.values()]))
+color_back = site_gap(max(max(edge_need(inst.getMaster(), "east"), edge_need(inst.getMaster(), "west", mirrored=True))
+                          for inst in color.values()))
+row_width = (mask_channel + mask_width + mask_back + (len(positions) - 1) * color_back
+             + sum(2 * color_width + channels[p][0] for p in positions))
 spare = row_right - row_left - row_width
 if spare < 0:
     raise SystemExit(f"floorplan: the macro row needs {um(row_width):.2f} um, "
                      f"the core is {um(row_right - row_left):.2f} um wide")
 
+# Macro pins sit 60 nm above a multiple of the M4 pitch, so a bottom edge
+# goes where the pins land on M4 tracks and a row boundary.
 m4 = track_grid("M4")
 m4_origin, _, m4_pitch = m4.getGridPatternY(0)
-macro_y = row_top - max(color_height, mask_height)
-# Macro pins sit 60 nm above a multiple of the M4 pitch, so the bottom edge
-# goes where the pins land on M4 tracks and a row boundary.
-while (macro_y - row_bottom) % row_height or (macro_y + 60 - m4_origin) % m4_pitch:
-    macro_y -= 1
+
+
+def aligned_below(y):
+    while (y - row_bottom) % row_height or (y + 60 - m4_origin) % m4_pitch:
+        y -= 1
+    return y
+
+
+macro_y = aligned_below(row_top - color_height)
+mask_top_y = macro_y + color_height - mask[1].getMaster().getHeight()
+mask_bottom_y = aligned_below(mask_top_y - mask_gap - mask[0].getMaster().getHeight())
+mask_gap = mask_top_y - mask_bottom_y - mask[0].getMaster().getHeight()
 
 x = row_left + spare // 2 // site_width * site_width
 placements = []
 band_spans = []
 
 x += mask_channel
-y = macro_y
-for buffer in sorted(mask):
-    inst = mask[buffer]
-    placements.append((inst, x, y, "R0"))
-    y += inst.getMaster().getHeight()
+placements.append((mask[0], x, mask_bottom_y, "R0"))
+placements.append((mask[1], x, mask_top_y, "R0"))
 pair_start = x
-x += mask_width
+x += mask_width + mask_back
 for position in positions:
     placements.append((color[(0, position)], x, macro_y, "MY"))
     band_spans.append((pair_start, x + color_width))
     x += color_width + channels[position][0]
     placements.append((color[(1, position)], x, macro_y, "R0"))
-    x += color_width
-    pair_start = x - color_width
+    pair_start = x
+    x += color_width + color_back
 
 # RESERVED M7 BANDS
 m7 = track_grid("M7")
@@ -313,6 +356,8 @@ print(f"die {um(die_width):.3f} x {um(die_height):.3f} um, core {um(core_width):
 print(f"utilization {100 * utilization:.2f}%")
 print(f"vertical tracks {vertical_tracks_per_um:.1f} per um")
 print(f"mask channel {um(mask_channel):.2f} um for {mask_pins} pins")
+print(f"macro gaps: mask stack {um(mask_gap):.3f} um, mask to color {um(mask_back):.3f} um, "
+      f"color backs {um(color_back):.3f} um")
 for position in positions:
     print(f"channel {position} {um(channels[position][0]):.2f} um for {channels[position][1]} pins")
 print(f"macro row {um(row_width):.2f} um, spare {um(spare):.2f} um")

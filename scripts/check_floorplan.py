@@ -18,6 +18,7 @@ MASK_MACROS = 2
 ROW_TO_CORE_TOP = 3.0       # um, largest gap between the macro row and the core's top
 MIN_CHANNEL = 4.0           # um, free space in front of macro pins
 MIN_KEEPOUT = 1.0           # um, around each macro
+MAX_BACK_GAP = 0.5          # um, between the backs of neighbouring macros
 M7_RESERVED = 1 / 3
 M7_BANDS = 4
 CLOCK_CHAINS = 15
@@ -125,11 +126,86 @@ report("channels", pairs_ok and len(details) == COLOR_MACROS // 2, ", ".join(det
 
 mask_boxes = sorted((inst.getBBox() for inst in mask.values()), key=lambda box: box.yMin())
 stacked = (len(mask_boxes) == 2 and mask_boxes[0].xMin() == mask_boxes[1].xMin()
-           and mask_boxes[0].yMax() == mask_boxes[1].yMin()
+           and mask_boxes[0].yMax() <= mask_boxes[1].yMin()
            and len({pin_side(inst) for inst in mask.values()}) == 1)
-report("mask column", stacked, "two mask macros stacked with their pins on one side")
+gap = um(mask_boxes[1].yMin() - mask_boxes[0].yMax()) if len(mask_boxes) == 2 else 0
+report("mask column", stacked, f"two mask macros stacked {gap:.3f} um apart with their pins on one side")
 
-# Every pin side faces a channel, and every back abuts another back or ends the row.
+
+# MACRO SPACING
+# Every pin shape of a macro must stand a wide-metal spacing from each
+# other macro's obstruction on its layer, since the obstructions are as wide
+# as the macros. Abutting macros pass only where no pin lies that close to
+# the shared edge.
+def wide_spacing(layer):
+    if layer.hasV55SpacingRules():
+        return layer.findV55Spacing(layer.getWidth() * 1000, layer.getWidth() * 1000)
+    return layer.getSpacing()
+
+
+def place_box(inst, box):
+    outline = inst.getBBox()
+    width = inst.getMaster().getWidth()
+    height = inst.getMaster().getHeight()
+    x_low, x_high, y_low, y_high = box.xMin(), box.xMax(), box.yMin(), box.yMax()
+    if inst.getOrient() in ("MY", "R180"):
+        x_low, x_high = width - x_high, width - x_low
+    if inst.getOrient() in ("MX", "R180"):
+        y_low, y_high = height - y_high, height - y_low
+    return odb.Rect(outline.xMin() + x_low, outline.yMin() + y_low, outline.xMin() + x_high, outline.yMin() + y_high)
+
+
+def placed_shapes(inst, obstructions):
+    boxes = []
+    if obstructions:
+        sources = inst.getMaster().getObstructions()
+    else:
+        sources = [box for mterm in inst.getMaster().getMTerms() for mpin in mterm.getMPins()
+                   for box in mpin.getGeometry()]
+    for box in sources:
+        layer = box.getTechLayer()
+        if layer is None or layer.getType() != "ROUTING":
+            continue
+        boxes.append((layer, place_box(inst, box)))
+    return boxes
+
+
+def distance(a, b):
+    dx = max(a.xMin() - b.xMax(), b.xMin() - a.xMax(), 0)
+    dy = max(a.yMin() - b.yMax(), b.yMin() - a.yMax(), 0)
+    return max(dx, dy) if min(dx, dy) == 0 else (dx * dx + dy * dy) ** 0.5
+
+
+close = []
+for inst in macros:
+    pins = placed_shapes(inst, False)
+    reach = max((wide_spacing(layer) for layer, _ in pins), default=0)
+    box = inst.getBBox()
+    for other in macros:
+        if other is inst:
+            continue
+        other_box = other.getBBox()
+        if distance(box, other_box) >= reach:
+            continue
+        if overlaps(box, other_box):
+            close.append((0.0, inst.getName(), other.getName(), "outline"))
+            continue
+        for obstruction_layer, obstruction in placed_shapes(other, True):
+            for layer, pin in pins:
+                if layer.getName() != obstruction_layer.getName():
+                    continue
+                gap = distance(pin, obstruction)
+                if gap < wide_spacing(layer):
+                    close.append((um(gap), inst.getName(), other.getName(), layer.getName()))
+close.sort()
+for pair in sorted({(first, second) for _, first, second, _ in close}):
+    shapes = [entry for entry in close if (entry[1], entry[2]) == pair]
+    print(f"  {pair[0]} to {pair[1]}: {len(shapes)} pin shapes, closest {shapes[0][0] * 1000:.0f} nm on {shapes[0][3]}")
+report("macro spacing", not close,
+       f"{len(close)} pin shapes closer than the wide-metal spacing to another macro"
+       + (f" (closest {close[0][0] * 1000:.0f} nm, {close[0][1]} {close[0][3]} to {close[0][2]})" if close else ""))
+
+# Every pin side faces a channel, and every back faces another back or ends the row.
 row = sorted(macros, key=lambda inst: inst.getBBox().xMin())
 faces_ok = True
 for inst in row:
@@ -142,10 +218,10 @@ for inst in row:
     if front is not None and um(front) < MIN_CHANNEL:
         faces_ok = False
         print(f"  {inst.getName()}: pins face a gap of {um(front):.2f} um")
-    if back not in (None, 0):
+    if back is not None and um(back) > MAX_BACK_GAP:
         faces_ok = False
         print(f"  {inst.getName()}: back stands {um(back):.2f} um from its neighbour")
-report("back to back", faces_ok, "pins face channels and backs abut")
+report("back to back", faces_ok, f"pins face channels and backs stand at most {MAX_BACK_GAP} um apart")
 
 grid = tech.getManufacturingGrid()
 on_grid = all(inst.getBBox().xMin() % grid == 0 and inst.getBBox().yMin() % grid == 0 for inst in macros)

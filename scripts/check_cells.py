@@ -609,6 +609,16 @@ def read_approved(path):
     return names
 
 
+def default_approved():
+    """The checkout's own list, built or refreshed from the installed kit first."""
+    root = Path(__file__).resolve().parent.parent
+    folder = root / "build" / "tech"
+    command = ["python3", str(root / "tech" / "setup_tech.py"), "--out", str(folder)]
+    if subprocess.run(command, stdout=sys.stderr).returncode != 0:
+        raise CheckError("tech/setup_tech.py could not build the approved list")
+    return folder / "approved_cells.txt"
+
+
 def default_lefs():
     folder = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
     return sorted(str(path) for path in folder.glob("*.lef"))
@@ -620,8 +630,9 @@ def main():
         "The share counts every instance except the fakeram macros and the cells of LEF class CORE SPACER "
         "or CORE WELLTAP (fillers, decaps, taps), so buffers, tie cells, flops and clock cells count."
     )
-    parser.add_argument("netlist", help="Verilog netlist (.v) or OpenDB database (.odb)")
-    parser.add_argument("approved", nargs="?", default="build/tech/approved_cells.txt", help="approved cell list")
+    parser.add_argument("--netlist", required=True, help="Verilog netlist (.v) or OpenDB database (.odb)")
+    parser.add_argument("--approved", help="approved cell list (default: build/tech/approved_cells.txt of this "
+                        "checkout, built from the installed kit by tech/setup_tech.py when missing or stale)")
     parser.add_argument("--lef", action="append", help="LEF files for pin directions of a Verilog netlist")
     parser.add_argument("--clock", action="append", help="clock root port (default clk and pclk)")
     parser.add_argument("--top", help="top module of a Verilog netlist")
@@ -633,13 +644,16 @@ def main():
     try:
         if not netlist.is_file():
             raise CheckError(f"{netlist} does not exist")
-        approved = read_approved(args.approved)
+        approved_path = Path(args.approved) if args.approved else default_approved()
         if netlist.suffix == ".odb":
             try:
                 import odb  # noqa: F401
             except ImportError:
                 command = ["openroad", "-python", "-no_splash", "-exit", "-threads", "1", __file__] + sys.argv[1:]
+                command += ["--approved", str(approved_path)]
                 sys.exit(subprocess.run(command).returncode)
+        approved = read_approved(approved_path)
+        if netlist.suffix == ".odb":
             top, instances, ports = load_odb(netlist)
         else:
             lefs = args.lef or default_lefs()

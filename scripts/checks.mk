@@ -10,10 +10,10 @@ CHECKS_OPENROAD_PYTHON := openroad -python -no_init -no_splash -exit
 .PHONY: checks checks-selftest fourstate-sim fourstate-sim-selftest scan-shift-sim scan-shift-sim-selftest \
   check-bands check-bands-selftest check-clock check-clock-selftest check-views check-views-selftest
 
-checks: fourstate-sim scan-shift-sim check-bands check-clock
+checks: fourstate-sim scan-shift-sim check-bands check-clock unit-apb-regs
 
 checks-selftest: fourstate-sim-selftest scan-shift-sim-selftest check-bands-selftest check-clock-selftest \
-  check-views-selftest
+  check-views-selftest unit-apb-regs-selftest
 
 # FOUR-STATE SIMULATION
 # Reads rtl/*.sv, tests/fourstate/prs_fourstate_tb.sv, tb/models/ICGx2_ASAP7_75t_L.sv
@@ -188,3 +188,40 @@ check-views-selftest:
 	@grep -q '^FAIL LEF: 1447 port bits; 1 missing m_axi_wvalid' $(VIEWS_FAULT)/check.log || \
 	  { echo "check-views-selftest: the missing LEF pin was not reported"; exit 1; }
 	@echo "check-views-selftest: the slow fast model and the missing pin were found"
+
+# APB REGISTER UNIT BENCH
+# Icarus runs tb/unit/prs_apb_regs_tb.sv on rtl/prs_apb_regs.sv and
+# rtl/prs_sync.sv. The bench ends with DONE_COUNT taken twice through its wrap.
+UNIT_APB_REGS := $(CHECKS_BUILD)/unit_apb_regs
+UNIT_APB_REGS_SOURCES := rtl/prs_apb_regs.sv rtl/prs_sync.sv
+
+.PHONY: unit-apb-regs unit-apb-regs-selftest
+
+# $(1) build folder, $(2) RTL files; the log is $(1)/bench.log
+define run_unit_apb_regs
+	@mkdir -p $(1)
+	iverilog -g2012 -o $(1)/bench.vvp -s prs_apb_regs_tb tb/unit/prs_apb_regs_tb.sv $(2)
+	@status=0; timeout 600 vvp -n $(1)/bench.vvp > $(1)/bench.log 2>&1 || status=$$?; \
+	grep -E '^(ERROR|PASS|FAIL)' $(1)/bench.log || true; \
+	if [ $$status -ne 0 ]; then echo "unit-apb-regs: vvp exit status $$status"; fi; \
+	echo $$status > $(1)/status
+endef
+
+unit-apb-regs:
+	$(call run_unit_apb_regs,$(UNIT_APB_REGS),$(UNIT_APB_REGS_SOURCES))
+	@test "$$(cat $(UNIT_APB_REGS)/status)" = 0 && grep -qx 'PASS prs_apb_regs_tb' $(UNIT_APB_REGS)/bench.log && \
+	  ! grep -q '^ERROR' $(UNIT_APB_REGS)/bench.log || { echo "unit-apb-regs: failed"; exit 1; }
+
+# The planted copy of prs_apb_regs.sv counts DONE_COUNT in 17 bits, so the
+# count reads 0x10000 where it must wrap to 0.
+UNIT_APB_REGS_FAULT := $(CHECKS_BUILD)/unit_apb_regs_fault
+unit-apb-regs-selftest:
+	@mkdir -p $(UNIT_APB_REGS_FAULT)
+	sed 's/^  logic \[15:0\] done_count;$$/  logic [16:0] done_count;/' rtl/prs_apb_regs.sv > $(UNIT_APB_REGS_FAULT)/prs_apb_regs.sv
+	test "$$(diff rtl/prs_apb_regs.sv $(UNIT_APB_REGS_FAULT)/prs_apb_regs.sv | grep -c '^<')" = 1
+	$(call run_unit_apb_regs,$(UNIT_APB_REGS_FAULT)/run,$(UNIT_APB_REGS_FAULT)/prs_apb_regs.sv rtl/prs_sync.sv)
+	@test "$$(cat $(UNIT_APB_REGS_FAULT)/run/status)" = 0 || { echo "unit-apb-regs-selftest: the bench did not finish"; exit 1; }
+	@grep -q '^ERROR read 02c gave 00010000 error 0, expected 00000000 ' $(UNIT_APB_REGS_FAULT)/run/bench.log && \
+	  grep -q '^FAIL prs_apb_regs_tb' $(UNIT_APB_REGS_FAULT)/run/bench.log || \
+	  { echo "unit-apb-regs-selftest: the missing wrap was not reported"; exit 1; }
+	@echo "unit-apb-regs-selftest: the missing wrap of DONE_COUNT was found"

@@ -458,6 +458,7 @@ module basilisk_prs_tb;
   response_time_t response_times [$];  // responses that DONE_COUNT may hold
   real done_counted_from = 0.0;      // responses from here on must be counted
   int done_count_missing = 0;        // responses already reported missing from DONE_COUNT
+  int done_count_settled = 0;        // count read for the responses taken off response_times
   logic error_pairs [logic [17:0]];  // {op, tile} of every error response
   longint axi_transfers = 0;
   longint blend_answers = 0;
@@ -2051,6 +2052,7 @@ module basilisk_prs_tb;
   function automatic void apb_poll_check(input apb_request_t request, input logic [31:0] data, input real done);
     int low;
     int high;
+    int in_flight;
     real oldest;
     if (request.poll == POLL_ERR_TILE) begin
       if (data[31:18] != 0 || (data != 0 && !error_pairs.exists(data[17:0]))) begin
@@ -2059,8 +2061,9 @@ module basilisk_prs_tb;
       return;
     end
     oldest = done - crossing_time() - 2.0 * pclk_period;
-    low = 0;
-    high = 0;
+    low = done_count_settled;
+    high = done_count_settled;
+    in_flight = 0;
     foreach (response_times[index]) begin
       if (response_times[index].sent >= done_counted_from && response_times[index].sent <= oldest
           && !response_times[index].may_be_lost) begin
@@ -2069,6 +2072,9 @@ module basilisk_prs_tb;
       if (response_times[index].sent <= done) begin
         high++;
       end
+      if (response_times[index].sent > oldest && response_times[index].sent <= done) begin
+        in_flight++;
+      end
     end
 
     // A wrong count is reported once. Later reads are checked against the
@@ -2076,10 +2082,22 @@ module basilisk_prs_tb;
     low -= done_count_missing;
     high -= done_count_missing;
     if (int'(data) < low || int'(data) > high) begin
-      fail($sformatf("DONE_COUNT reads %0d, the responses sent were %0d within the lag and %0d now%s", data,
-                     low + done_count_missing, high + done_count_missing,
-                     done_count_missing == 0 ? "" : $sformatf(", %0d of them already reported", done_count_missing)));
+      fail($sformatf("DONE_COUNT reads %0d, expected %0d to %0d%s", data, low + done_count_missing,
+                     high + done_count_missing,
+                     done_count_missing == 0 ? "" : $sformatf(", %0d missing already reported", done_count_missing)));
       done_count_missing += int'(data) < low ? low - int'(data) : high - int'(data);
+    end
+
+    // With no response in flight, the read settles every response before
+    // the lag, the optional ones included. Otherwise an optional response
+    // that was counted would hide a later loss. Responses held up by presetn
+    // are captured within 6 pclk cycles of done_counted_from.
+    if (in_flight == 0 && oldest >= done_counted_from + 6.0 * pclk_period) begin
+      while (response_times.size() > 0 && response_times[0].sent <= oldest) begin
+        void'(response_times.pop_front());
+      end
+      done_count_settled = int'(data);
+      done_count_missing = 0;
     end
   endfunction
 
@@ -2135,14 +2153,21 @@ module basilisk_prs_tb;
     end
     done_counted_from = released + 3.0 * pclk_period;
     done_count_missing = 0;
+    done_count_settled = 0;
   endfunction
 
-  // A core reset drops a count that has not yet crossed to the APB side,
-  // so the responses sent within the lag before it, and those sent while it
-  // is applied, give only the upper bound of DONE_COUNT.
+  // A core reset drops a count that the pclk side has not yet sampled. A
+  // response transferred less than the loss window before rst_n falls, or
+  // while it is low, gives only the upper bound of DONE_COUNT (the interface
+  // note, section Configuration and status crossing).
+  function automatic real reset_loss_window();
+    return 7.0 * pclk_period - 1.0 * clk_period;
+  endfunction
+
+  // Responses are recorded at the falling edge before their transfer edge
   function automatic void mark_lost_responses(input real asserted);
     for (int index = response_times.size() - 1; index >= 0; index--) begin
-      if (response_times[index].sent < asserted - crossing_time()) begin
+      if (response_times[index].sent + clk_period / 2.0 <= asserted - reset_loss_window()) begin
         break;
       end
       response_times[index].may_be_lost = 1'b1;
@@ -3703,6 +3728,39 @@ module basilisk_prs_tb;
       end
     end
     read_back(1'b0);
+
+    // rst_n 0 to 127 cycles after a response, across the status loss window.
+    // The pause before each command moves its response through the phases of
+    // the free-running status handshake, which would otherwise repeat.
+    for (int step = 0; step < 128; step++) begin
+      wait_cycles((37 * step) % 71);
+      id = issue(OP_CLEAR, 16'h0, 1'(step % 2));
+      wait_command(id);
+      repeat (step) @(posedge clk);
+      pulse_core_reset(8);
+      check_done_count();
+    end
+
+    // A response held and then taken at each edge of one status handshake
+    // round (64 clk cycles, exactly 6 pclk cycles). rst_n follows 74 cycles
+    // later, just outside the loss window, where every response must be
+    // counted, and then 69 cycles later, where the latest losses fall. Each
+    // trial starts at the same phase of both clocks.
+    for (int step = 0; step < 128; step++) begin
+      #(3.0 * pclk_period - ($realtime - 3.0 * pclk_period * $floor($realtime / (3.0 * pclk_period))));
+      pulse_core_reset(8);
+      rsp_ready_percent = 0;
+      id = issue(OP_CLEAR, 16'h0, 1'(step % 2));
+      wait_cycles(400 + step % 64);
+      if (!(id < cmds.size() && !cmds[id].responded && tl_rsp_valid)) begin
+        fail($sformatf("the response of command %0d was not waiting at step %0d", id, step));
+      end
+      release_response(id);
+      wait_cycles(step < 64 ? 74 : 69);
+      pulse_core_reset(8);
+      check_done_count();
+    end
+    rsp_ready_percent = 100;
     quiesce();
     check_status_idle();
   endtask

@@ -131,6 +131,7 @@ module prs_apb_regs_tb;
   logic [3:0]  single_bits;
   logic [17:0] single_latest;
   int unsigned done_sent = 0;
+  int unsigned done_burst = 0;           // responses still to send, one a cycle
   logic [3:0]  error_sent = '0;
   logic [17:0] latest_sent = '0;
 
@@ -151,6 +152,10 @@ module prs_apb_regs_tb;
       {ev_err_op, ev_err_tile} = single_latest;
       single_error = 0;
     end
+    if (done_burst > 0 && !reset) begin
+      ev_done = 1'b1;
+      done_burst--;
+    end
     if (ev_done) begin
       done_sent++;
     end
@@ -159,6 +164,12 @@ module prs_apb_regs_tb;
       latest_sent = {ev_err_op, ev_err_tile};
     end
   end
+
+  task automatic send_responses(input int unsigned count);
+    done_burst = count;
+    wait (done_burst == 0);
+    repeat (14) @(posedge pclk);
+  endtask
 
   // RESETS
   task automatic core_reset(input int cycles);
@@ -341,6 +352,26 @@ module prs_apb_regs_tb;
       repeat (14) @(posedge pclk);
       expect_read(12'h02C, {16'd0, 16'(done_sent)}, 1'b0);
     end
+
+    // DONE_COUNT wrap
+    // The last batch wraps inside one status transfer, which carries 64
+    // responses (one handshake round of 6 pclk cycles) when one is sent every
+    // cycle.
+    apb_reset(8);
+    repeat (12) @(posedge pclk);
+    expect_read(12'h02C, 32'h0, 1'b0);
+    done_sent = 0;
+    send_responses(65535);
+    expect_read(12'h02C, 32'h0000_FFFF, 1'b0);
+    send_responses(1);
+    expect_read(12'h02C, 32'h0000_0000, 1'b0);
+    send_responses(3);
+    expect_read(12'h02C, 32'h0000_0003, 1'b0);
+    send_responses(65530);
+    expect_read(12'h02C, 32'h0000_FFFD, 1'b0);
+    send_responses(200);
+    expect_read(12'h02C, 32'h0000_00C5, 1'b0);
+    check(done_sent == 131269, $sformatf("%0d responses sent across the wrap, expected 131269", done_sent));
 
     $display("worst configuration crossing %0d pclk cycles", worst_crossing);
     if (errors == 0) begin

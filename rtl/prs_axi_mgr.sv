@@ -153,14 +153,12 @@ module prs_axi_mgr (
     assign wb_fifo_header[i] = header;
   end
 
-  // SPILL SLOTS
-  // A spill may start while the previous one still has beats in flight, so two slots are held.
+  // SPILL SLOT
+  // The sequencer starts a spill only after the header address of the one before it has been sent,
+  // and the slot is freed earlier, when that header burst is formed. One slot is therefore enough.
   logic spill_active;
-  logic spill_pending;
   logic [39:12] slot_current;
   logic [6:0] attr_current;
-  logic [39:12] slot_next;
-  logic [6:0] attr_next;
   logic slot_switch;
   logic form_header;
 
@@ -169,26 +167,15 @@ module prs_axi_mgr (
   always_ff @(posedge clk) begin
     if (reset) begin
       spill_active <= 1'b0;
-      spill_pending <= 1'b0;
     end else if (slot_switch) begin
-      spill_active <= spill_pending | wr_start;
-      spill_pending <= spill_pending & wr_start;
-    end else if (wr_start) begin
-      spill_pending <= 1'b1;
+      spill_active <= wr_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slot_switch && spill_pending) begin
-      slot_current <= slot_next;
-      attr_current <= attr_next;
-    end else if (slot_switch) begin
+    if (slot_switch) begin
       slot_current <= wr_slot[39:12];
       attr_current <= wr_attr;
-    end
-    if (wr_start && !(slot_switch && !spill_pending)) begin
-      slot_next <= wr_slot[39:12];
-      attr_next <= wr_attr;
     end
   end
 
@@ -281,7 +268,7 @@ module prs_axi_mgr (
 
   always_ff @(posedge clk) begin
     if (slot_switch) begin
-      data_page <= spill_pending ? slot_next : wr_slot[39:12];
+      data_page <= wr_slot[39:12];
       data_offset <= 7'd2;
     end else if (form && !header_at[0]) begin
       data_offset <= offset_sum[6:0];

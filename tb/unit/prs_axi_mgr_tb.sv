@@ -272,6 +272,7 @@ module prs_axi_mgr_tb;
 
   // Reports to the sequencer
   int b_reports = 0;
+  int header_reports = 0;
   logic b_err_queue [$];
 
   always @(posedge clk) begin
@@ -287,6 +288,9 @@ module prs_axi_mgr_tb;
           burst = report_queue.pop_front();
           if (aw_header != (burst.address == spills[burst.spill].slot) || aw_len != 8'(burst.beats - 1)) begin
             fail("aw report");
+          end
+          if (aw_header) begin
+            header_reports++;
           end
         end
       end
@@ -348,12 +352,12 @@ module prs_axi_mgr_tb;
 
   int next_tile = 100;
 
-  // The manager holds two slots, so a spill starts only after the header of the one before the last has gone.
+  // As in the sequencer, a spill starts only after the header address of the one before it is reported.
   task automatic run_spills(input int count);
     for (int n = 0; n < count; n++) begin
       int beats;
       int tile;
-      while (spills.size() >= 2 && headers_seen + 1 < spills.size()) begin
+      while (header_reports < spills.size()) begin
         @(negedge clk);
       end
       beats = ($urandom_range(0, 3) == 0) ? $urandom_range(1, 12) : $urandom_range(64, 544);

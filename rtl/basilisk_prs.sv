@@ -180,7 +180,7 @@ module basilisk_prs #(
   logic [9:0]   hdr_beats;
   logic         urec_valid;
   logic         urec_ready;
-  logic [1:0]   urec_class;
+  logic [3:0][1:0] urec_class;
   logic [543:0] urec_words;
   logic         urec_last;
   logic         rf_wr_valid;

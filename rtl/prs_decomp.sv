@@ -11,7 +11,7 @@ module prs_decomp #(
 
   input  logic         urec_valid,
   output logic         urec_ready,
-  input  logic [1:0]   urec_class,
+  input  logic [3:0][1:0] urec_class,   // one copy per position
   input  logic [543:0] urec_words,
   input  logic         urec_last,
 
@@ -108,6 +108,7 @@ module prs_decomp #(
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [1:0]   class_code;
     logic [223:0] inputs;
     logic [31:0]  resolved;        // the one color of the position
     logic [127:0] raw;
@@ -119,6 +120,7 @@ module prs_decomp #(
       assign inputs = part ? position_words(urec_words, LANES + lane) : position_words(urec_words, lane);
     end
 
+    assign class_code = urec_class[lane];
     assign resolved = inputs[31:0];
     assign raw = inputs[159:32];
     assign delta = inputs[223:160];
@@ -140,9 +142,9 @@ module prs_decomp #(
                                               base_down[4 * channel +: 4];
       end
 
-      assign lane_color[128 * lane + 32 * sample +: 32] = (urec_class == 2'd0) ? base :
-                                                          (urec_class == 2'd1) ? resolved :
-                                                          (urec_class == 2'd2) ? offset :
+      assign lane_color[128 * lane + 32 * sample +: 32] = (class_code == 2'd0) ? base :
+                                                          (class_code == 2'd1) ? resolved :
+                                                          (class_code == 2'd2) ? offset :
                                                           raw[32 * sample +: 32];
     end
   end

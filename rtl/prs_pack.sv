@@ -40,9 +40,8 @@ module prs_pack (
 
   logic accept;
   logic [2:0] input_offset;
-  logic [7:0] offset_select;
-  logic [255:0] input_row0;
-  logic [255:0] input_row1;
+  logic [2:0] input_offset_next;
+  logic [1:0][255:0] input_rows;
   logic [ENTRY-1:0] input_entry;
 
   logic [DEPTH-1:0][ENTRY-1:0] fifo_data;
@@ -59,7 +58,6 @@ module prs_pack (
   logic [1:0] head_class_next;
   logic head_last_next;
 
-  logic [543:0] head_words;
   logic [255:0] head_row0;
   logic [255:0] head_row1;
   logic [31:0] head_word16;
@@ -70,6 +68,8 @@ module prs_pack (
 
   logic [2:0] ring_base;
   logic [2:0] ring_shift;
+  logic [2:0] ring_base_next;
+  logic [2:0] ring_shift_next;
   logic [RING_BEATS-1:0] ring_read_ptr;  // one-hot
   logic [5:0] ring_count;
   logic [3:0] ring_fits;
@@ -79,8 +79,6 @@ module prs_pack (
   logic [3:0][2:0] ring_shift_class;
   logic [5:0] ring_count_popped;
   logic [1:0] ring_beats;
-  logic [7:0] lane_before_shift;
-  logic [7:0] lane_at_shift;
   logic [RING_WORDS-1:0] ring_write;
   logic [RING_WORDS-1:0] ring_word_clk;
   logic [RING_BEATS-1:0][255:0] ring_data;
@@ -153,26 +151,46 @@ module prs_pack (
 
   // Words 0 to 15 are rotated by the record's offset within its first beat, so no ring write
   // moves a word across lanes. Word 16 stays whole and lands in the lane of the offset.
-  always_ff @(posedge control_clk) begin
+  assign input_offset_next = rec_last ? 3'd0 : 3'({2'd0, input_offset} + rec_nwords);
+
+  // The originals of the copied selects below keep their own flops, or synthesis merges each into
+  // one of its copies, which then carries the control logic as well.
+  (* keep *) always_ff @(posedge control_clk) begin
     if (reset) begin
       input_offset <= 3'd0;
     end else if (accept) begin
-      input_offset <= rec_last ? 3'd0 : 3'({2'd0, input_offset} + rec_nwords);
+      input_offset <= input_offset_next;
     end
   end
 
-  assign offset_select = 8'd1 << input_offset;
+  // Each row is rotated by its own copy of the offset, to halve the load on the selects. The
+  // keep attribute must sit on the always_ff, or synthesis merges the copies.
+  for (genvar row = 0; row < 2; row++) begin : g_row
+    logic [2:0] offset;
+    logic [7:0] offset_select;
+    logic [255:0] rotated;
 
-  always_comb begin
-    input_row0 = '0;
-    input_row1 = '0;
-    for (int offset = 0; offset < 8; offset++) begin
-      input_row0 = input_row0 | ({256{offset_select[offset]}} & rotate_words(rec_words[255:0], offset));
-      input_row1 = input_row1 | ({256{offset_select[offset]}} & rotate_words(rec_words[511:256], offset));
+    (* keep *) always_ff @(posedge control_clk) begin
+      if (reset) begin
+        offset <= 3'd0;
+      end else if (accept) begin
+        offset <= input_offset_next;
+      end
     end
+
+    assign offset_select = 8'd1 << offset;
+
+    always_comb begin
+      rotated = '0;
+      for (int shift = 0; shift < 8; shift++) begin
+        rotated = rotated | ({256{offset_select[shift]}} & rotate_words(rec_words[256*row +: 256], shift));
+      end
+    end
+
+    assign input_rows[row] = rotated;
   end
 
-  assign input_entry = {rec_last, rec_class, rec_words[543:512], input_row1, input_row0};
+  assign input_entry = {rec_last, rec_class, rec_words[543:512], input_rows};
 
   // RECORD FIFO
 
@@ -211,13 +229,45 @@ module prs_pack (
   assign head_last = fifo_empty ? rec_last : fifo_head_last;
 
   always_comb begin
-    head_words = fifo_empty ? input_entry[543:0] : '0;
+    head_word16 = fifo_empty ? input_entry[543:512] : '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      head_words = head_words | ((!fifo_empty && fifo_read_ptr[entry]) ? 544'(fifo_data[entry]) : '0);
+      head_word16 = head_word16 | ((!fifo_empty && fifo_read_ptr[entry]) ? 32'(fifo_data[entry] >> 512) : '0);
     end
   end
 
-  assign {head_word16, head_row1, head_row0} = head_words;
+  // The two rows of the head are selected with their own copies of the count and read pointer
+  logic [1:0][255:0] head_rows;
+
+  for (genvar row = 0; row < 2; row++) begin : g_head_row
+    logic [1:0] count;
+    logic [DEPTH-1:0] read_ptr;
+    logic empty;
+    logic [255:0] words;
+
+    (* keep *) always_ff @(posedge control_clk) begin
+      if (reset) begin
+        count <= 2'd0;
+        read_ptr <= DEPTH'(1);
+      end else begin
+        count <= fifo_count_next;
+        read_ptr <= fifo_read_next;
+      end
+    end
+
+    assign empty = count == 2'd0;
+
+    always_comb begin
+      words = empty ? input_entry[256*row +: 256] : '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        words = words | ((!empty && read_ptr[entry]) ? 256'(fifo_data[entry] >> (256*row)) : '0);
+      end
+    end
+
+    assign head_rows[row] = words;
+  end
+
+  assign head_row0 = head_rows[0];
+  assign head_row1 = head_rows[1];
 
   assign pop = head_valid & (state == STATE_DATA) & ring_fits[head_class];
   assign fifo_read = pop & !fifo_empty;
@@ -229,12 +279,16 @@ module prs_pack (
   always_ff @(posedge control_clk) begin
     if (reset) begin
       fifo_write_ptr <= DEPTH'(1);
+    end else if (fifo_write) begin
+      fifo_write_ptr <= {fifo_write_ptr[DEPTH-2:0], fifo_write_ptr[DEPTH-1]};
+    end
+  end
+
+  (* keep *) always_ff @(posedge control_clk) begin
+    if (reset) begin
       fifo_read_ptr <= DEPTH'(1);
       fifo_count <= 2'd0;
     end else begin
-      if (fifo_write) begin
-        fifo_write_ptr <= {fifo_write_ptr[DEPTH-2:0], fifo_write_ptr[DEPTH-1]};
-      end
       fifo_read_ptr <= fifo_read_next;
       fifo_count <= fifo_count_next;
     end
@@ -266,8 +320,6 @@ module prs_pack (
   // Six beats of eight words. A record fills from the write pointer to the end of its last
   // beat, and the words past the record are zero, which pads the last data beat of a tile.
   assign ring_full_beat = ring_count >= 6'd8;
-  assign lane_before_shift = ~(8'hff << ring_shift);
-  assign lane_at_shift = 8'd1 << ring_shift;
 
   // Fit checks and pointer updates per class keep the record length off the pop path. A record may
   // take the words of the beat that leaves in the same cycle.
@@ -289,15 +341,54 @@ module prs_pack (
   assign ring_beats = ring_beats_class[head_class];
   assign ring_count_popped = pop ? ring_count_class[head_class] : ring_count;
 
+  always_comb begin
+    ring_base_next = ring_base;
+    ring_shift_next = ring_shift;
+    if (load_partial) begin
+      ring_base_next = 3'd0;
+      ring_shift_next = 3'd0;
+    end else if (pop) begin
+      ring_base_next = ring_base_class[head_class];
+      ring_shift_next = ring_shift_class[head_class];
+    end
+  end
+
+  (* keep *) always_ff @(posedge control_clk) begin
+    if (reset) begin
+      ring_base <= 3'd0;
+      ring_shift <= 3'd0;
+    end else begin
+      ring_base <= ring_base_next;
+      ring_shift <= ring_shift_next;
+    end
+  end
+
   // A word takes row 0 in the record's first beat, row 0 or row 1 in its second and row 1 or
-  // word 16 in its third, by its lane against the shift
+  // word 16 in its third, by its lane against the shift. Each beat has its own copies of the
+  // base and shift, which are the selects of its 256 word inputs.
   for (genvar beat = 0; beat < RING_BEATS; beat++) begin : g_beat
+    logic [2:0] base;
+    logic [2:0] shift;
+    logic [7:0] lane_before_shift;
+    logic [7:0] lane_at_shift;
     logic [2:0] distance;
     logic first;
     logic second;
     logic third;
 
-    assign distance = (3'(beat) >= ring_base) ? 3'(beat) - ring_base : 3'(beat + RING_BEATS) - ring_base;
+    (* keep *) always_ff @(posedge control_clk) begin
+      if (reset) begin
+        base <= 3'd0;
+        shift <= 3'd0;
+      end else begin
+        base <= ring_base_next;
+        shift <= ring_shift_next;
+      end
+    end
+
+    assign lane_before_shift = ~(8'hff << shift);
+    assign lane_at_shift = 8'd1 << shift;
+    assign distance = (3'(beat) >= base) ? 3'(beat) - base : 3'(beat + RING_BEATS) - base;
     assign first = distance == 3'd0;
     assign second = distance == 3'd1;
     assign third = distance == 3'd2;
@@ -371,22 +462,14 @@ module prs_pack (
   always_ff @(posedge control_clk) begin
     if (reset) begin
       state <= STATE_DATA;
-      ring_base <= 3'd0;
-      ring_shift <= 3'd0;
       ring_read_ptr <= RING_BEATS'(1);
       ring_count <= 6'd0;
     end else begin
       // The partial beat empties the ring, and the next tile starts at word 0
       if (load_partial) begin
-        ring_base <= 3'd0;
-        ring_shift <= 3'd0;
         ring_read_ptr <= RING_BEATS'(1);
         ring_count <= 6'd0;
       end else begin
-        if (pop) begin
-          ring_base <= ring_base_class[head_class];
-          ring_shift <= ring_shift_class[head_class];
-        end
         if (load_data) begin
           ring_read_ptr <= {ring_read_ptr[RING_BEATS-2:0], ring_read_ptr[RING_BEATS-1]};
         end

@@ -16,7 +16,7 @@ module prs_unpack (
 
   output logic         urec_valid,
   input  logic         urec_ready,
-  output logic [1:0]   urec_class,
+  output logic [3:0][1:0] urec_class,   // one copy per position
   output logic [543:0] urec_words,
   output logic         urec_last
 );
@@ -99,6 +99,7 @@ module prs_unpack (
   logic       queue_store;
   logic       queue_full_next;
   logic [2:0] queue_count_next;
+  logic [2:0] queue_out_next;
   logic [5:0] count_next;
 
   always_comb begin
@@ -155,6 +156,7 @@ module prs_unpack (
   assign count_left = emit ? count_after_emit : count;
   assign count_next = count_left + {1'b0, move, 3'd0};
   assign queue_count_next = queue_avail - {1'b0, move};
+  assign queue_out_next = (queue_out + {1'b0, move} >= 3'd6) ? queue_out + {1'b0, move} - 3'd6 : queue_out + {1'b0, move};
 
   // A beat is written to the queue unless it surely goes straight into the
   // buffer. Writing one that moves anyway is harmless, and keeps the emit
@@ -181,8 +183,6 @@ module prs_unpack (
       read_pointer_inverse <= '1;
       write_group <= '0;
       queue_in <= '0;
-      queue_out <= '0;
-      queue_count <= '0;
       step <= '0;
       lookahead <= '0;
       urec_valid <= 1'b0;
@@ -194,8 +194,6 @@ module prs_unpack (
       read_pointer_inverse <= '1;
       write_group <= '0;
       queue_in <= '0;
-      queue_out <= '0;
-      queue_count <= '0;
       step <= '0;
       lookahead <= 8'd1;
       urec_valid <= 1'b0;
@@ -222,15 +220,9 @@ module prs_unpack (
       end
 
       count <= count_next;
-      queue_count <= queue_count_next;
       write_group <= write_group + move;
       if (data_take) begin
         queue_in <= (queue_in == 3'd5) ? 3'd0 : queue_in + 3'd1;
-      end
-      if (queue_out + {1'b0, move} >= 3'd6) begin
-        queue_out <= queue_out + {1'b0, move} - 3'd6;
-      end else begin
-        queue_out <= queue_out + {1'b0, move};
       end
       if (emit) begin
         read_pointer <= read_pointer + length;
@@ -244,6 +236,19 @@ module prs_unpack (
       end else if (urec_ready) begin
         urec_valid <= 1'b0;
       end
+    end
+  end
+
+  // The queue's read entry and count feed the control logic above. They are
+  // kept apart from their copies in the banks below, into which synthesis
+  // would otherwise merge them.
+  (* keep *) always_ff @(posedge clk) begin
+    if (reset || rf_start) begin
+      queue_out <= '0;
+      queue_count <= '0;
+    end else if (!rf_abort) begin
+      queue_out <= queue_out_next;
+      queue_count <= queue_count_next;
     end
   end
 
@@ -334,10 +339,8 @@ module prs_unpack (
   // offers its oldest beat, or the beat at the input when it has none.
   logic [1535:0] queue_data;
   logic [255:0] bank_data [0:1];
-  logic [2:0]   queue_second;      // entry after queue_out
   logic [1:0]   group_second;      // group after write_group
 
-  assign queue_second = (queue_out == 3'd5) ? 3'd0 : queue_out + 3'd1;
   assign group_second = write_group + 2'd1;
 
   for (genvar index = 0; index < 6; index++) begin : g_queue
@@ -362,15 +365,32 @@ module prs_unpack (
     assign queue_data[256*index +: 256] = beat;
   end
 
+  // Each bank selects with its own copies of queue_out and queue_count, which
+  // halves the load on each. The keep attribute must sit on the always_ff,
+  // because synthesis drops it from the declaration and merges the copies.
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic [2:0] queue_out_copy;
+    logic [2:0] queue_count_copy;
+    logic [2:0] queue_second;      // entry after queue_out_copy
     logic       first;             // the bank holds the next beat for the buffer
     logic       queued;
     logic [1:0] slot;
     logic [3:0] select;            // one-hot: input, slot 0, slot 1, slot 2
 
-    assign first = (queue_out[0] == bank);
-    assign queued = first ? (queue_count != 3'd0) : (queue_count >= 3'd2);
-    assign slot = first ? queue_out[2:1] : queue_second[2:1];
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset || rf_start) begin
+        queue_out_copy <= '0;
+        queue_count_copy <= '0;
+      end else if (!rf_abort) begin
+        queue_out_copy <= queue_out_next;
+        queue_count_copy <= queue_count_next;
+      end
+    end
+
+    assign queue_second = (queue_out_copy == 3'd5) ? 3'd0 : queue_out_copy + 3'd1;
+    assign first = (queue_out_copy[0] == bank);
+    assign queued = first ? (queue_count_copy != 3'd0) : (queue_count_copy >= 3'd2);
+    assign slot = first ? queue_out_copy[2:1] : queue_second[2:1];
     assign select[0] = !queued;
     assign select[1] = queued && (slot == 2'd0);
     assign select[2] = queued && (slot == 2'd1);
@@ -454,8 +474,19 @@ module prs_unpack (
 
   always_ff @(posedge record_clk) begin
     urec_words <= rotate[5][543:0];
-    urec_class <= class_current;
     urec_last <= (step == 8'd255);
+  end
+
+  // The class selects the expansion of every word in the decompressor, so it
+  // is held once for each position that it expands there.
+  for (genvar position = 0; position < 4; position++) begin : g_position
+    logic [1:0] class_code;
+
+    (* keep *) always_ff @(posedge record_clk) begin
+      class_code <= class_current;
+    end
+
+    assign urec_class[position] = class_code;
   end
 
   // HEADER LENGTH

@@ -13,7 +13,7 @@ module prs_decomp_tb;
   logic         rf_buf = 1'b0;
   logic         urec_valid = 1'b0;
   logic         urec_ready;
-  logic [1:0]   urec_class = '0;
+  logic [3:0][1:0] urec_class = '0;   // one copy per position
   logic [543:0] urec_words = '0;
   logic         urec_last = 1'b0;
   logic         rf_wr_valid;
@@ -168,7 +168,7 @@ module prs_decomp_tb;
       urec_valid = 1'b0;
     end else if (!urec_valid || taken) begin
       urec_valid = ($urandom_range(1, 100) <= valid_percent);
-      urec_class = classes[sent];
+      urec_class = {4{classes[sent]}};
       urec_words = records[sent];
       urec_last = (sent == 255);
     end

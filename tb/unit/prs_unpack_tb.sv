@@ -14,7 +14,7 @@ module prs_unpack_tb;
   logic [9:0]   hdr_beats;
   logic         urec_valid;
   logic         urec_ready = 1'b0;
-  logic [1:0]   urec_class;
+  logic [3:0][1:0] urec_class;     // one copy per position
   logic [543:0] urec_words;
   logic         urec_last;
 
@@ -291,9 +291,12 @@ module prs_unpack_tb;
         $display("ERROR extra record");
         errors++;
       end else begin
-        if (urec_class != classes[record_index]) begin
-          $display("ERROR record %0d class %0d, expected %0d", record_index, urec_class, classes[record_index]);
-          errors++;
+        for (int position = 0; position < 4; position++) begin
+          if (urec_class[position] != classes[record_index]) begin
+            $display("ERROR record %0d class %0d at position %0d, expected %0d", record_index, urec_class[position], position,
+                     classes[record_index]);
+            errors++;
+          end
         end
         for (int w = 0; w < record_words(classes[record_index]); w++) begin
           if (urec_words[32*w +: 32] != words[record_index][w]) begin

@@ -26,6 +26,8 @@ prs_sram_*     SRAM wrappers around ``fakeram_256x128`` and ``fakeram7_256x32``
 
 Every module has ``clk`` and an active-high synchronous ``reset`` from ``prs_reset_sync`` (``pclk`` and ``preset`` on the APB side). Modules with clock gates also take ``scan_en``. Buses of several lanes, positions or words are packed, element ``k`` in the ``k``-th slice. ``LANES`` (2 to 4, default 4) is a parameter of the top, ``prs_seq``, ``prs_comp`` and ``prs_decomp``. With fewer than four lanes a quad takes ``ceil(4/LANES)`` cycles in the compressor and in the decompressor.
 
+The closing design review of run r12's records reopened the RTL, frozen at ``65da2f6``, for two changes. The AXI manager lost a second spill slot that could never fill, and the select registers with the largest loads in the packer and unpacker are now held once for each bank, row, position or ring beat that they select (section Select copies). Together the changes take the synthesized block from 78,077 cells in run r12 to 77,450 in run r13a.
+
 Wrappers
 --------
 
@@ -99,12 +101,14 @@ wb_data[255:0], wb_strb[31:0]          pack  beat and byte strobes (low for unus
 wb_header, wb_last                     pack  the beat is a header beat; the beat is the last of the tile (header beat 1)
 ====================================== ===== =====================================================================
 
-``prs_comp`` takes ``sp_q_*`` through its own input registers. Its later stages stall while ``rec_stall`` (from the packer, registered) is high, and each stage's registers sit behind a clock gate whose enable is that stage's advance. The first input register takes every quad, since the tile buffer cannot stall. ``prs_pack`` counts the quads between issue and its three-entry record FIFO, so with the comp's stages it has room for every quad in flight, and collects the 256 class codes into the header, which it sends after the last data beat. The ``wb_*`` outputs come straight from the packer's word ring and hold until taken.
+``prs_comp`` takes ``sp_q_*`` through its own input registers. Its later stages stall while ``rec_stall`` (from the packer, registered) is high, and each stage's registers sit behind a clock gate whose enable is that stage's advance. The first input register takes every quad, since the tile buffer cannot stall. ``prs_pack`` counts the quads between issue and its three-entry record FIFO, so with the comp's stages it has room for every quad in flight, and collects the 256 class codes into the header, which it sends after the last data beat. The ``wb_*`` outputs come straight from the packer's word ring and hold until taken. The input offset, the FIFO head's count and read pointer, and the ring's base and shift are held once for each row or ring beat that they select.
 
 AXI manager
 -----------
 
-After it reports a header AW, the AXI manager waits two cycles before it forms the next spill's first burst, so that ``wr_aw_enable`` already belongs to the new spill. The write side takes the slot address when a spill starts and forms bursts from the beat stream: data bursts of up to four beats ending at 128-byte boundaries, issued when four beats are held or the data ends, at ``slot + 64 + 32*k``, then the header burst at ``slot``.
+The write side holds one spill slot. It takes the slot address when a spill starts and forms bursts from the beat stream: data bursts of up to four beats ending at 128-byte boundaries, issued when four beats are held or the data ends, at ``slot + 64 + 32*k``, then the header burst at ``slot``. The slot is freed when the header burst is formed. The sequencer starts the next spill only after the header AW has been reported, which is later, so ``wr_start`` always finds the slot free. A ``wr_start`` that arrives while the slot is held is ignored, so the sequencer must keep this order.
+
+After it reports a header AW, the AXI manager waits two cycles before it forms the next spill's first burst, so that ``wr_aw_enable`` already belongs to the new spill.
 
 =============================== ==== ========================================================================
 signal                          from meaning
@@ -131,12 +135,43 @@ rf_start, rf_buf                   seq    a refill starts, into buffer ``rf_buf`
 rf_abort                           seq    the refill ended in an error: discard every further beat until ``rf_start``
 hdr_valid, hdr_beats[9:0]          unpack the header has arrived and gives this record length in beats
 urec_valid, urec_ready             unpack one record to the decompressor
-urec_class[1:0], urec_words[543:0] unpack class and words, word 0 the mask word
+urec_class[7:0], urec_words[543:0] unpack class, one copy for each position ``p`` in slice ``p``, and words, word 0 the mask word
 urec_last                          unpack last record of the tile
 rf_done                            decomp the last quad has been written
 ================================== ====== ===========================================================================
 
 The decompressor counts steps from ``rf_start`` and writes record ``i`` to quad ``bitrev8(i)`` through ``rf_wr_*``. ``hdr_valid`` is a level from the length sum until the next ``rf_start`` or ``rf_abort``. The decompressor does not see ``rf_abort``, so a record handed over in the abort cycle can still be written up to two cycles later, and the sequencer frees the buffer no earlier than eight cycles after ``rf_abort``.
+
+Lane ``l`` of the decompressor expands with the class copy of position ``l``. In the unpacker, the beat queue's read entry and count are held once for each of the two banks, and each copy selects its bank's beat for the word buffer.
+
+Select copies
+-------------
+
+A select register that drives hundreds of multiplexer inputs is held as several copies, one for each bank, row, position or ring beat that it selects, so that each copy carries a part of the load and can be placed next to it. Every copy is written by the same code as its original, with the same reset and clock, and the original keeps driving the control logic. Synthesis merges identical flops, so every copy and every original has an ``always_ff`` of its own with a ``keep`` attribute, which the slang front end passes to the flops. On a declaration the attribute is dropped and the copies are merged.
+
+The loads below are counted in the synthesized netlists of runs r12 and r13a, as the logic inputs that one bit reaches through buffers and inverters, and through one more gate, which includes the decoders in front of one-hot selects. For the copies the worst copy and bit is given. The worst path of run r12 (func, SS) starts at ``u_unpack/queue_out[1]``.
+
+================= ================================= ========================================== ============ ==============
+register          copies                            each copy selects                          buffers only one more gate
+================= ================================= ========================================== ============ ==============
+``queue_out``     ``g_bank[b].queue_out_copy``, 2   unpacker, bank ``b``'s beat for the buffer 494 to 143   1,045 to 769
+``queue_count``   ``g_bank[b].queue_count_copy``, 2 as above                                   15 to 3      795 to 514
+``urec_class``    ``g_position[p].class_code``, 4   decompressor, expansion of position ``p``  1,038 to 316 1,740 to 434
+``input_offset``  ``g_row[r].offset``, 2            packer, rotation of record row ``r``       12 to 9      4,100 to 2,049
+``fifo_count``    ``g_head_row[r].count``, 2        packer, FIFO head or bypass for row ``r``  43 to 4      2,171 to 1,024
+``fifo_read_ptr`` ``g_head_row[r].read_ptr``, 2     as above                                   10 to 1      557 to 256
+``ring_base``     ``g_beat[k].base``, 6             packer, word inputs of ring beat ``k``     112 to 74    596 to 350
+``ring_shift``    ``g_beat[k].shift``, 6            as above                                   44 to 20     520 to 235
+================= ================================= ========================================== ============ ==============
+
+``urec_class`` has no original left, because the decompressor is its only reader. The unpacker's queue select is copied per bank and not per beat group, because each bank's multiplexer feeds two groups. A multiplexer and a copy for each group cost 1,881 more cells in a trial synthesis next to run r13a and would raise the utilization of the fixed outline to 52.47%, at the edge of the floorplan check's 0.5% band.
+
+Some wide selects were left as they were:
+
+- The word rotator's pointer was already held four times (``read_pointer`` and ``record_pointer`` in both polarities, each on a quarter of every level), at up to 514 inputs a copy through buffers only.
+- The header select ``select_index`` is a multiplexer of two counters and has no beat group.
+- The packer's ``state`` selects the one output beat, at 271 inputs through one more gate.
+- The AXI manager's read buffer pointer ``rb_rd_ptr`` reaches 1,029 inputs (bit 1) and is not copied.
 
 Sequencer
 ---------

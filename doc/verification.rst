@@ -123,23 +123,27 @@ The bench takes the readings below, which the interface note now states, and kee
 Coverage, mutants and gate runs
 -------------------------------
 
-The sign-off's coverage check runs all twelve runs with line coverage. The figures below and the mutant figures are from ``signoff run signoff/basilisk_prs.toml --only bench,coverage,mutants``.
+The sign-off's coverage check runs all twelve runs with line coverage. The figures below and the mutant figures are from ``signoff run signoff/basilisk_prs.toml --only lock,design,bench,mutants,coverage`` on the RTL of run r13a. Run r12 had 1400 of 1408 lines and 546 of 551 branches, and its four dead branches in ``prs_axi_mgr`` went with the second spill slot.
 
 ========== ===================== =====
 measure    covered               bar
 ========== ===================== =====
-lines      1400 of 1408, 99.4 %  90 %
-branches   546 of 551, 99.1 %    90 %
+lines      1438 of 1438, 100 %   90 %
+branches   563 of 564, 99.8 %    90 %
 ========== ===================== =====
 
-The points left are not reachable from the ports:
+The point left, the first arm of ``walk_pace_next`` in ``prs_seq``, is not reachable from the ports. At four lanes ``CYCLES - 1`` is 0, the arm folds into the constant of the other arm, and no point is recorded for it.
 
-- ``prs_axi_mgr``, the second spill slot (``spill_pending`` and the loads of ``slot_next``, four branches and their lines). The sequencer keeps the spill engine busy until the header address of a spill has been issued, and the manager frees its slot when it forms that header, which is earlier. The next ``wr_start`` therefore always finds no spill active, and ``spill_pending`` never rises. The axi run's back-to-back spills with W at 10% reach the closest case.
-- ``prs_seq``, the first arm of ``walk_pace_next``. At four lanes ``CYCLES - 1`` is 0, the arm folds into the constant of the other arm, and no point is recorded for it.
+The mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic, with one more proved equivalent (run r13a, as in r12). The draw now includes two mutants in the select copies of the packer, ``g_beat[5].first`` inverted and the enable of ``g_row[0].offset`` stuck at 1, which the reset run catches. The status hold condition stuck at 1 for ``status_hold_op``, which survived before, is caught by the apb run's polled ``ERR_TILE`` reads, because the register then shows the tile of one error with the op of the next.
 
-The mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic, with one more proved equivalent. The status hold condition stuck at 1 for ``status_hold_op``, which survived before, is caught by the apb run's polled ``ERR_TILE`` reads, because the register then shows the tile of one error with the op of the next.
+The gate runs repeat every run on the synthesized netlist from three random starts and from all ones, and all 48 pass in run r12. They have not been repeated on the netlist of run r13a. The bench is written for them: its checks start only at the third edge of both resets, every bench variable that a check reads has an initial value, buffer content is compared only after a ``CLEAR``, a ``REFILL`` or blend writes have defined it, and no signal inside ``dut`` is referenced.
 
-The gate runs repeat every run on the synthesized netlist from three random starts and from all ones, and all 48 pass. The bench is written for them: its checks start only at the third edge of both resets, every bench variable that a check reads has an initial value, buffer content is compared only after a ``CLEAR``, a ``REFILL`` or blend writes have defined it, and no signal inside ``dut`` is referenced.
+Select copies
+-------------
+
+The select copies that the Basilisk-PRS microarchitecture note describes (section Select copies) must not change behaviour. For ``prs_pack``, ``prs_unpack`` and ``prs_decomp``, Yosys' ``equiv_induct`` proved the RTL of run r13a equal to that of run r12, with clock gates modelled by ``clk2fflogic`` and each copy paired with its original. All 9,291, 19,824 and 5,654 equivalence points of the three modules were proved. The proof covers the induction step. The start is covered because each copy has the reset of its original, and the bench runs from reset. A planted copy that loads in an ``rf_abort`` cycle, and one that loads without ``accept``, each left points unproven. The synthesized netlist of run r13a holds every copy and every original under its own name, while a synthesis without the ``keep`` attributes merged them. Neither the proof nor the count of copies is a check in the repository yet.
+
+The removal of the second spill slot cannot be proved on ``prs_axi_mgr`` alone, because the slot stays empty only under the sequencer's order of spills. It rests on that order, on the coverage of run r12, in which the slot never filled, and on the bench runs of run r13a.
 
 Project checks
 --------------
@@ -154,8 +158,8 @@ target              fails on                                       planted fault
 ``check-floorplan`` outline, utilization, macro row and channels,  a blend-port pin on the south edge, M8 as   pass on r12's final
                     pin sides, routing layers, M7 bands, scan      top routing layer, a scan flop with its SE  database
                     chains                                         and SI pins open
-``fourstate-sim``   a control output unknown after a reset, or a   no reset on ``m_axi_awvalid``               pass at ``65da2f6``, again in r12
-                    payload unknown while its valid is high
+``fourstate-sim``   a control output unknown after a reset, or a   no reset on ``m_axi_awvalid``               pass at ``65da2f6``, in r12 and
+                    payload unknown while its valid is high                                                    on the RTL of r13a
 ``scan-shift-sim``  a chain that drops or corrupts a bit           a cut scan input, an open scan enable       16 of 16 chains on r12
 ``check-bands``     a block shape on M7 inside a reserved band     an M7 wire and a supply strap in bands      clean on r12
 ``check-clock``     port registers (of the ``bp_``, ``tl_``,       an unparsed report line, a register moved   pass on r12 (``scan_*``

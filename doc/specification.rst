@@ -152,7 +152,8 @@ utilization               51.97%
 Later RTL changes need a reason from a report, a review finding or a failing test, and they leave the outline as it is.
 
 - The ten macros stand in one row along the north edge, where there are no ports, unrotated.
-- They are grouped by position. The color macro of buffer 0 (mirrored, pins east) and that of buffer 1 (pins west) face one shared channel, for each position. The two mask macros are stacked in one 84 um column with their pins on one channel. Pairs stand back to back.
+- They are grouped by position. The color macro of buffer 0 (mirrored, pins east) and that of buffer 1 (pins west) face one shared channel, for each position. The two mask macros are stacked in one column with their pins on one channel. Pairs stand back to back.
+- No two macros abut. Each obstruction covers its macro's whole outline, and a pin shape next to it must keep the spacing of wide M4, 72 nm. The mask macro has M4 pin shapes 0 nm from its lower edge (``VSS``) and 48 nm from it (``rd_out[0]``), and every macro has supply pins 48 nm from its back edge. The floorplan script derives each gap from the pin shapes of the facing edges and rounds it up to the site width, or for the mask stack to the row and M4 grid: the mask macros stand 2.16 um apart and the backs 0.054 um apart. Run r08 to r12 kept one M4 spacing violation at the abutting mask macros.
 - Each channel holds the buffer select of its position, the spill read register and room for about five hold buffers on every macro input. A channel serves about 530 signal pins, and its width is set from that count and the free vertical tracks.
 - Below the row, the arbiter and the blend-port flops sit at the west end, the sequencer and APB registers toward the south middle, and the compressor, packer, unpacker, decompressor and AXI manager toward the east, in the order of the data flow.
 - ``bp_*`` pins are on the west edge, ``m_axi_*`` on the east, and ``tl_*``, ``apb_*``, clocks, resets and scan on the south. Side edges use M4 and M6, the south edge M5.

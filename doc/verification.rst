@@ -28,7 +28,7 @@ The scoreboard follows the block through its ports:
 - **Arbiter state.** Write registers, mask lines, their dirty state and line order are modelled exactly from reset. Where the interface leaves a detail open the bench keeps a lower and an upper bound instead: two lines allocated by one request, an eviction of a line that the same request uses, a hand-over (lines invalidated), or a dirty line that may have been written back in a free cycle. A quad not used since the reset always misses, and after enough free cycles no line is dirty, so the bounds stay tight.
 - **AXI.** Each write burst is matched to the spill of its slot, each read burst to the refill of its slot. Burst lengths, 128-byte and 512-byte boundaries, burst order, header last, ``AxCACHE`` and ``AxPROT``, every W beat and strobe against the slot image, and every R beat against the record that the refill must return are checked. The ordering rules on one tile are checked at each address: no read of a slot before every B of an older spill of the tile, no write before the last read beat of an older refill, no write before the last B of an older spill. After a refill's first error beat no read address may be presented. An ``ARVALID`` that rises at the edge of the error beat is allowed, because the block cannot have seen the error when it set it and may not withdraw it.
 - **Configuration.** Every value the APB registers have held is kept with the time its write completed. A command may use any value from the last one that has surely crossed (12 ``pclk`` cycles and two ``clk`` cycles) to the newest, and must keep the one it took for every burst.
-- **Status.** After the crossing time ``STATUS``, ``ERROR``, ``ERR_TILE`` and ``DONE_COUNT`` must equal the bench's values. Polled reads are also checked while events cross: ``ERR_TILE`` must hold the op and tile of one error response (or its reset value), never the tile of one and the op of another, and ``DONE_COUNT`` must lie between the responses sent a crossing time and two ``pclk`` cycles before the read and those sent by its end. The count starts at the last ``presetn``. A response sent within that window before ``presetn``, or while it is applied, may or may not be counted, so it only widens the bound. The same holds for a response sent within the crossing time before ``rst_n`` falls, or while ``rst_n`` is low, because the core reset may discard its count. Every response after the release of ``rst_n`` must be counted.
+- **Status.** After the crossing time ``STATUS``, ``ERROR``, ``ERR_TILE`` and ``DONE_COUNT`` must equal the bench's values. Polled reads are also checked while events cross: ``ERR_TILE`` must hold the op and tile of one error response (or its reset value), never the tile of one and the op of another, and ``DONE_COUNT`` must lie between the responses sent a crossing time and two ``pclk`` cycles before the read and those sent by its end. The count starts at the last ``presetn``. A response sent within that window before ``presetn``, or while it is applied, may or may not be counted, so it only widens the bound. The same holds for a response sent less than the loss window of the interface note (7 ``pclk`` cycles less one ``clk`` cycle after its transfer) before ``rst_n`` falls, or while ``rst_n`` is low, because the core reset may discard its count. A read with no response in flight settles the count, so a counted optional response cannot hide a later loss. Every response after the release of ``rst_n`` must be counted.
 - **Resets.** From the third edge of a reset to the third edge after it, every ready and valid of the domain must be low. At the third edge of ``rst_n`` the bench drops its commands, reads and AXI bursts, frees both buffers and marks the slots of unfinished spills as unknown.
 - **Commands.** Responses come in acceptance order with the expected op, tile, buffer, status and beats. No command is accepted while ``ENABLE`` is surely 0 at the core side, no fifth command while four are running, no fifth ``SPILL`` while four are in flight.
 
@@ -84,7 +84,7 @@ All runs together take about 6.3 s on Verilator (measured by the sign-off's benc
      - ``rst_n`` alone in mid-burst on W, mid-refill and mid-blend, ``presetn`` alone with a spill running and an APB write started in the reset, and both together, each at 8 cycles of its clock, with an access on every port from the first cycle after. ``DONE_COUNT`` is read a crossing time after each ``presetn`` case and starts again from 0. A last ``rst_n`` alone follows a response at once, and the count must then hold every earlier response since ``presetn`` and every later one.
      - resets, finding 4
    * - ``test=reset_sweep``
-     - A new ``BASE_LO``, then ``rst_n``, ``presetn`` or both after 0 to 127 ``clk`` cycles or 0 to 13 ``pclk`` cycles, then a refill that must use it. ``DONE_COUNT`` is polled after each refill, so a reset that meets a status transfer may lose only the responses that the status bound leaves open.
+     - A new ``BASE_LO``, then ``rst_n``, ``presetn`` or both after 0 to 127 ``clk`` cycles or 0 to 13 ``pclk`` cycles, then a refill that must use it. ``DONE_COUNT`` is polled after each refill, so a reset that meets a status transfer may lose only the responses that the status bound leaves open. Two loops follow: ``rst_n`` 0 to 127 cycles after a response, and a held response taken at each of the 64 ``clk`` edges of one handshake round with ``rst_n`` 74 cycles later (the response must be counted) and 69 cycles later (the latest real losses).
      - resets in every cycle of a crossing
    * - ``test=sequencer``
      - The six bench cases of the sequencer model's counterexamples, including the sweeps over the header B of a spill and over the last R beat of a refill.
@@ -155,11 +155,15 @@ target              fails on                                       planted fault
 =================== ============================================== =========================================== =========================
 ``check-cells``     a cell outside the approved list, an SLVT      cells of ``tests/cases/banned_cells.v``     pass on r12 (netlist and
                     flop or clock-tree cell, SLVT above 28%                                                    database)
-``check-floorplan`` outline, utilization, macro row and channels,  a blend-port pin on the south edge, M8 as   pass on r12's final
-                    pin sides, routing layers, M7 bands, scan      top routing layer, a scan flop with its SE  database
-                    chains                                         and SI pins open
+``check-floorplan`` outline, utilization, macro row and channels,  a blend-port pin on the south edge, M8 as   pass on the floorplan
+                    a macro pin closer to another macro than the   top routing layer, a scan flop with its SE  of ``18dc340`` (run
+                    wide-metal spacing, pin sides, routing         and SI pins open, the upper mask macro      r15); r12's final
+                    layers, M7 bands, scan chains                  moved onto the lower one                    database fails macro
+                                                                                                               spacing (1,757 shapes)
 ``fourstate-sim``   a control output unknown after a reset, or a   no reset on ``m_axi_awvalid``               pass at ``65da2f6``, in r12 and
                     payload unknown while its valid is high                                                    on the RTL of r13a
+``unit-apb-regs``   ``DONE_COUNT`` not wrapping to 0 after 65,535  a 17-bit ``done_count``                     pass on the RTL of
+                    (the APB register unit bench)                                                              ``3ddb9d7``
 ``scan-shift-sim``  a chain that drops or corrupts a bit           a cut scan input, an open scan enable       16 of 16 chains on r12
 ``check-bands``     a block shape on M7 inside a reserved band     an M7 wire and a supply strap in bands      clean on r12
 ``check-clock``     port registers (of the ``bp_``, ``tl_``,       an unparsed report line, a register moved   pass on r12 (``scan_*``
@@ -179,6 +183,6 @@ The SDC sets no ``set_max_transition -clock_path``, so the clock-path slew scrip
 Not covered
 -----------
 
-- ``DONE_COUNT`` wrapping at 65,536 responses.
 - Scan chains, which have their own simulation.
 - An L2 that commits writes of one ID out of order, because the bench L2 keeps AXI order; the rule that keeps two spills of one tile apart is checked directly at each write address instead.
+- The last 3.8 ns of the status loss window. The latest loss that the bench's stimulus produces is 65.3 ns after the transfer, against a window of 69.1 ns, because the worst case needs a response within 31 cycles of the release of ``rst_n``, which only a reserved op can give.

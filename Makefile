@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 SIGNOFF_CONFIG := signoff/basilisk_prs.toml
 
-.PHONY: synth floorplan place cts grt route_first route eco eco2 eco3 eco4 final views signoff picture model vectors ci \
+.PHONY: synth floorplan place cts grt route eco eco2 eco3 eco4 final views signoff picture model vectors ci ci-function \
   check-floorplan check-floorplan-selftest
 
 # STAGE STAMPS
@@ -75,15 +75,21 @@ floorplan: synth
 # The stock metrics take about five minutes a placement step at this size.
 # The placement check reports the slack instead.
 place: floorplan
-	$(call staged,place,$(RESULTS)/3_place.odb,flow/scan_stitch.tcl flow/place_post.tcl flow/check_place.tcl, \
+	$(call staged,place,$(RESULTS)/3_place.odb,flow/estimate_rc.tcl flow/scan_stitch.tcl flow/place_post.tcl flow/check_place.tcl, \
 	  PLACEMENT,floorplan, \
 	  $(ORFS) do-place SKIP_REPORT_METRICS=1 && \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check)
 
+# The clock figures are reported at SS and at TT, where the sign-off judges
+# clock-pin slew, each in a session of its own.
 cts: place
-	$(call staged,cts,$(RESULTS)/4_cts.odb,flow/cts_pre.tcl flow/cts_post.tcl, \
+	$(call staged,cts,$(RESULTS)/4_cts.odb,flow/cts_pre.tcl flow/cts_post.tcl flow/cts_ports.tcl flow/clock_report.tcl, \
 	  CLOCK TREE,place, \
-	  $(ORFS) do-cts SKIP_REPORT_METRICS=1)
+	  $(ORFS) do-cts SKIP_REPORT_METRICS=1 && \
+	  for corner in slow typical; do \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=4_2_clock_$$corner CORNERS=$$corner \
+	      CLOCK_REPORT_DB=4_cts.odb CLOCK_REPORT_SDC=4_cts.sdc || exit 1; \
+	  done)
 
 # Routing gets more threads than the other stages, pinned so that runs repeat.
 ROUTE_CORES := 10
@@ -93,18 +99,10 @@ grt: cts
 	  ROUTING,cts, \
 	  $(ORFS) do-5_1_grt NUM_CORES=$(ROUTE_CORES) SKIP_REPORT_METRICS=1)
 
-# Detailed routing runs in two stages. The first holds the router's three
-# passes that reroute every net (about an hour each at this size); the second
-# continues from its database, so that routing can span two sessions.
-route_first: grt
-	$(call staged,route_first,$(RESULTS)/5_2_route_first.odb,flow/route_pre.tcl flow/route_first.tcl, \
+route: grt
+	$(call staged,route,$(RESULTS)/5_route.odb,flow/route_pre.tcl flow/route.tcl, \
 	  ROUTING|DETAILED ROUTING,grt, \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_first.tcl RUN_LOG_NAME_STEM=5_2_route_first NUM_CORES=$(ROUTE_CORES))
-
-route: route_first
-	$(call staged,route,$(RESULTS)/5_route.odb,flow/route_last.tcl, \
-	  ROUTING|DETAILED ROUTING,route_first, \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_last.tcl RUN_LOG_NAME_STEM=5_2_route_last NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route.tcl RUN_LOG_NAME_STEM=5_2_route NUM_CORES=$(ROUTE_CORES) && \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) SKIP_REPORT_METRICS=1 && \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb)
 
@@ -254,9 +252,13 @@ vectors:
 	python3 model/gen_cases.py
 
 # CI
+# The function groups of the sign-off and the flow to placement run side by
+# side, since neither reads the other's output.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory -j2 ci-function place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-selftest
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage

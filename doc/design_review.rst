@@ -102,3 +102,108 @@ The plan was reviewed against the requirements before any design work, by workin
      - wrong test case
      - The lower half of the half tile is 110 raw and 18 uniform quads, 273 beats with the header.
      - ``test=workload``, half tile
+
+Closing review of the clock tree and floorplan
+----------------------------------------------
+
+The sections Clock tree, Floorplan and Power grid of the specification were changed for the closing rebuild and read by one reviewer, who had only the requirements and those sections. Each finding is a row below. Where the fix is a change of text, the specification now has it. A row whose fix is a run or a figure stays open until that run has been made, and the open rows are listed in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 12 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - The clock tree section named only ``clk``. The ``pclk`` tree, the scan shift clock and the test inputs of the gate copies were not stated.
+     - unclear
+     - Stated: ``pclk`` has its own tree, shift uses the same ports with no multiplexer, each copy takes its original's enable and ``SE`` nets.
+     - text; ``scan-shift-sim`` on the rebuilt database (open)
+   * - 20
+     - A gate copy of 24 registers against a leaf limit of 12 sinks, and a 99.8 ps figure beside a table worst of 56.7 ps, read as one tree.
+     - unclear
+     - Stated that a copy gets one leaf level of one or two buffers, and that 99.8 ps came from trials v4 and v5 with leaves of 24.
+     - text; ``runs/r15_floorplan_clock_tree.rst``
+   * - 21
+     - The leaf limit counts sinks. Twelve gate pins load a leaf with 25.6 fF, as much as a leaf of 8 gates and 16 registers.
+     - costs margin
+     - Bound leaves by load, a gate counting as 4.6 registers.
+     - open: the worst leaf read 56.7 ps at SS in r15
+   * - 22
+     - Clock-pin slew is reported at SS and TT at the clock tree stage only, with placement parasitics, and 56.7 ps leaves 3.3 ps at SS before routing.
+     - may block sign-off
+     - Build to about 50 ps at SS on placement parasitics, and report every tree pin at every corner on the routed database.
+     - open: sign-off of the rebuild; TT read 43.8 ps in r15
+   * - 23
+     - The SRAM subtree's target was written as 80 ps ahead of the mean, and no SRAM arrival, slew or hold at FF is reported.
+     - unclear
+     - Stated that the tap is 80 ps ahead, so that the pins arrive about at the mean. SRAM pin figures to be added to the clock report.
+     - text; open for the figures
+   * - 24
+     - Room for five hold buffers on every macro input is planned in each channel, while the macros are clocked at the mean, and the channel width is not given in the section.
+     - unclear
+     - Derive the hold need of the macro inputs at FF from the SRAM hold time and the clock offset.
+     - open
+   * - 25
+     - The planned derate on the uncommon clock path was about 20 ps, where one third shared of 360 ps gives 24 ps, and r15's worst 37.8 ps is near r12's 40 ps.
+     - costs margin
+     - Planned figures corrected (330 to 425 ps, about 24 ps). A trunk clustered by unit, with a target for the common share.
+     - open: r15 median share 0.24
+   * - 26
+     - 9,163 hold buffers at the clock tree stage, nearly all on scan inputs of chains stitched before the tree.
+     - costs area and routing
+     - Restitch the chains after the tree in leaf order.
+     - open
+   * - 27
+     - Copying a gate of 856 registers into 36 copies spreads one enable net over 157 um, with each copy clocked about 55 ps ahead of its registers.
+     - costs margin
+     - Report the worst clock-gating setup slack at SS, and copy the enable register per cluster where it is short.
+     - open
+   * - 28
+     - The section did not say whether port delays count from the ideal clock or from the tree.
+     - unclear
+     - Stated: the SDC is read again on the built tree, and each port delay counts from the mean arrival at its registers.
+     - text; sign-off ``sdc`` and ``slack``
+   * - 29
+     - No FF figure is reported at the clock tree stage, while hold and the port-register bound apply at FF.
+     - unclear
+     - Add FF to the clock report.
+     - open
+   * - 30
+     - The comparison table mixed a worst path with means, r08 with r12, and the clock tree stage with sign-off.
+     - unclear
+     - Labels and a note on the stages added, planned figure given as a range.
+     - text
+   * - 31
+     - The masters and threshold voltage of the buffers and gate copies added by scripts were not named.
+     - unclear
+     - Stated: LVT BUFx4, BUFx12 and the originals' gate master, swapped to LVT after the builder.
+     - ``check-cells`` on the routed netlist
+   * - 32
+     - The 0.054 um and 2.16 um macro gaps could take rail stubs or fillers.
+     - needs a check
+     - Stated that the gaps lie inside the 2 um macro halos, where no cell is placed.
+     - ``check-floorplan`` keep-outs; sign-off ``drc`` of the rebuild (open)
+   * - 33
+     - The power paragraph's area (0.038 mm2) and logic power (40 mW) match no run, and the drop limit is given at TT only.
+     - unclear
+     - Not changed in this round.
+     - open
+   * - 34
+     - The bands lie over the macros, the densest load (4.4 against 1.2 uW/um2), fed from their edges only.
+     - costs IR margin
+     - Report the worst drop under a band.
+     - r12 drop 1.11% and 1.07%; open for the rebuild
+   * - 35
+     - The router figures in the power grid paragraph named no run, and the single-cut stacks and sparse ties have no DRC or drop figure yet.
+     - unclear, possible DRC
+     - Runs named (r14). Drop and DRC to be read at the rebuild's sign-off.
+     - open
+   * - 36
+     - The band width was given as about 20 um, and "no band touches a die edge" reads against bands over the full height.
+     - minor
+     - Not changed in this round. The floorplan script prints the bands' edges and tracks (21.95 um, 343 tracks).
+     - ``check-floorplan`` M7 bands

@@ -51,17 +51,17 @@ module         planned   synthesis   contents
 prs_bank_arb   7,000     14,026      blend port registers, conflict count, write registers, mask-line buffer
 prs_tile_buf   5,000     5,199       macro input select, blend read select, 544-bit spill read register
 prs_comp       10,000    9,894       60 channel delta checks, equality trees, class decision, record encoder
-prs_pack       7,000     13,696      record FIFO, 32-bit word rotator into beats, 512-bit header
-prs_unpack     7,000     16,859      header, length sum, six-beat queue, word rotator back into records
-prs_decomp     7,000     5,375       record expansion, refill write register
-prs_seq        2,000     3,711       command queue, in-flight table, walk and burst counters, responses
-prs_axi_mgr    5,000     7,218       burst former, write beat FIFO, read beat buffer, port registers
+prs_pack       7,000     13,837      record FIFO, 32-bit word rotator into beats, 512-bit header
+prs_unpack     7,000     16,559      header, length sum, six-beat queue, word rotator back into records
+prs_decomp     7,000     5,132       record expansion, refill write register
+prs_seq        2,000     3,702       command queue, in-flight table, walk and burst counters, responses
+prs_axi_mgr    5,000     7,418       burst former, write beat FIFO, read beat buffer, port registers
 prs_apb_regs   2,000     1,438       registers, two handshakes
-total          about     77,671      with the wrappers and reset synchronizers
+total          about     77,450      with the wrappers and reset synchronizers
                50,000
 ============== ========= =========== ===================================================================
 
-The synthesis column is the first synthesis of the current RTL (run r02). The block is about 78,000 cells rather than 50,000, and this count replaces the planned size. Most of the difference is in the arbiter, the packer and the unpacker. The kit has no multiplexer cell, so every wide select is built from AND-OR cells, and the rotators and FIFOs that the throughput needs are wider than the plan allowed for.
+The synthesis column is the synthesis of the RTL of ``3ddb9d7`` (runs r13a and r17), and the total leaves out the ten macros. The block is about 78,000 cells rather than 50,000, and this count replaces the planned size. Most of the difference is in the arbiter, the packer and the unpacker. The kit has no multiplexer cell, so every wide select is built from AND-OR cells, and the rotators and FIFOs that the throughput needs are wider than the plan allowed for.
 
 ``LANES`` sets the compressor and decompressor width, from two to four pixels a cycle. The throughput targets hold only at four, so the block is built with ``LANES = 4``. Two lanes would save about 2,000 cells in the compressor and decompressor, which does not bring the block near 50,000 either.
 
@@ -131,6 +131,37 @@ Clock gates (``prs_clock_gate``, an ``ICGx2_ASAP7_75t_L`` with ``SE`` on ``scan_
 
 A clock-gate enable that depends combinationally on an input port has little time, because the tree places each gate about 270 ps ahead of its registers at SS (run r03). The AXI write-data register's gate therefore opens on any waiting beat, and ``m_axi_wready`` selects at the D pins whether the register takes it. ``bp_req_valid`` still reaches the enable of ``u_bank_arb/u_gate_current``, which was not among the 30 worst setup endpoints before repair in run r03.
 
+Clock tree
+----------
+
+One tree carries ``clk`` from its port in the middle of the south edge to every register, clock gate and SRAM. ``pclk`` has a tree of its own for its 172 registers, built by the tree builder alone. Scan shift uses the same two ports at 10 ns, with no clock multiplexer, so the same trees serve both modes. Its shape follows from two findings of run r12. First, the tree builder weighed the insertion delay of the 103 clock gates, built one tree for the gates and another for the free registers, and joined them only at the port, so that launch and capture of r12's worst path shared nothing but the port. With 5% early and late derates, the uncommon 800 ps of that path cost about 40 ps. Second, gates with up to 856 registers spread over 157 um got subtrees of their own, three levels deep, whose leaf buffers stood up to 45 um from their sinks, which gave the 66.1 ps clock-pin slew at TT.
+
+- Before the tree is built, each clock gate is copied until every copy drives at most 24 registers within 15 um, and each copy stands at the middle of its registers (1,439 copies of 103 gates in run r15, 1,319 in run r17). A copy has the enable and ``SE`` nets of its original and the same LVT master. The tree builder then gives each copy one leaf level of its own, one or two buffers of at most 12 sinks.
+- The tree builder treats the gates as plain sinks (``-no_insertion_delay``), so gates and free registers hang on one trunk.
+- A leaf drives at most 12 sinks within 12 um. A gate's clock pin loads a leaf 4.6 times as much as a register's (2.13 against 0.46 fF), and in the trials of run r15 leaves of 24 sinks reached 99.8 ps at SS (trials v4 and v5) where leaves of 12 stayed at 56.2 ps (v6). The limit counts sinks, not load.
+- The free registers then sit one gate and one buffer level nearer the root. Their groups get BUFx4 stages, one at a time while the two means differ by more than half a stage (17.5 ps at SS).
+- Port registers are then brought within 30 ps of the clk mean at SS, against the sign-off's 46.9 ps at every corner. An early one gets a BUFx4 ahead of its clock pin, shared by the early port registers of its net, and a late one moves from its buffer's output to that buffer's input. On r15's tree 501 port registers were early and 352 late at first, and after four rounds 416 buffers left 12 registers up to a few picoseconds outside 30 ps.
+- The SRAMs keep a small tree of their own, a BUFx12 at the middle of each half of the macro row and one at each clock pin. It is hung on the trunk net nearest to them that arrives 80 ps ahead of the registers' mean, the delay of its two stages, so that the SRAM clock pins arrive about at the mean.
+- Every buffer that the scripts add is an LVT BUFx4 or BUFx12, and the tree's cells are swapped to LVT after the builder (``flow/lvt_tree.tcl``), which the approved-list check confirms on the routed netlist. The macro gaps lie inside the 2 um placement halos of the macros, so no cell or filler goes into them.
+- The SDC is read again on the built tree, so that each port delay counts from the mean clock arrival at its registers, and the hold and setup repair of the stage then runs on that.
+
+The insertion delay is set by the trunk. The farthest leaf regions lie about 130 um east or west of the port and up to 150 um north of it. A BUFx12 with its fanout drives about 50 um of M5 clock wire in 35 to 45 ps at SS, so the trunk needs five to six stages, 175 to 270 ps after the port's own 45 ps ramp. The leaf adds about 55 ps, the gate 25 ps and its buffer level 30 ps, so we plan 330 to 425 ps at SS for a gated register, and the free registers' stages bring them to the same mean. Paths between registers of one unit share the trunk down to the level at which their leaf regions part, about a third of the insertion delay, which leaves about 24 ps of derate on the rest of a typical path (5% of twice 240 ps) against 40 ps on r12's worst path. Skew across the whole block is no target in itself: the sign-off bounds only the port registers, within 5% of the period of their mean, and setup and hold repair absorb the rest. Clock-pin slew must stay under 60 ps at TT, and the tree is built for under 60 ps at SS.
+
+The clock tree stage reports these figures at SS and at TT (``flow/clock_report.tcl``, logs ``4_2_clock_slow`` and ``4_2_clock_typical``):
+
+=========================================== ============== =========================== ===========================
+figure                                      planned        run r15 at the clock tree   run r12 at sign-off
+=========================================== ============== =========================== ===========================
+mean insertion delay, clk registers, SS     330 to 425 ps  394.9 ps                    423 and 379 ps (worst path)
+skew over the clk registers, SS                            146.2 ps
+gated and free means, SS                    equal          394.2 and 399.5 ps          426.5 and 447.5 ps (r08)
+common share of the worst 300 paths, SS     about 1/3      median 0.24                 0 (port only)
+clock-pin slew, SS, worst                   under 60 ps    56.7 ps, none over 60       71.2 ps
+clock-pin slew, TT, worst                   under 60 ps    43.8 ps, none over 60       66.1 ps
+=========================================== ============== =========================== ===========================
+
+The figures of run r15 are from placement parasitics with the clock wires at M5's values, at the clock tree stage, while r12's are from its routed sign-off, and the r12 means are those of r08's tree. The routed tree will read somewhat slower, and 56.7 ps at SS leaves 3.3 ps. The sign-off judges 60 ps at TT, where r15 reads 43.8 ps. The common share falls short of the plan: the median path of the worst 300 shares 24% of its clock, and the derate on the rest is 24.2 ps at the median and 37.8 ps at worst, about what r12 lost on its worst path. The tree builder splits the trunk geometrically, so registers of one unit that straddle a split share little. The hold repair of the stage inserted 9,163 buffers in run r15 (5,259 in r08), and the worst endpoint of 789 of its 790 logged iterations was a scan input (SI), so the scan chains, stitched by location before the tree, are where the hold repair goes. A chain order that follows the leaves was not tried.
+
 Technology
 ----------
 
@@ -139,14 +170,14 @@ The approved technology is built from the installed ASAP7 platform into run-time
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle whose core gives 52% utilization, counted as the standard-cell area of the synthesized netlist plus the macro area, over the core area. The RTL is frozen at commit ``65da2f6``, and the outline is fixed with it:
+The outline is a 3:2 rectangle whose core gives 52% utilization, counted as the standard-cell area of the synthesized netlist plus the macro area, over the core area. The outline was fixed with the RTL at commit ``65da2f6``, from the cells of that synthesis (11,096.8 um2, 51.97%). The closing review reopened the RTL for two changes (``3ddb9d7``, run r13a), which left the outline as it was:
 
 ========================  ==========================================
 die                       263.25 x 175.5 um, 46,200 um2
 core                      258.93 x 171.18 um (634 rows), 44,324 um2
-synthesized cells         11,096.8 um2
+synthesized cells         11,087.1 um2 (``3ddb9d7``)
 macros                    11,938.1 um2
-utilization               51.97%
+utilization               51.95%
 ========================  ==========================================
 
 Later RTL changes need a reason from a report, a review finding or a failing test, and they leave the outline as it is.
@@ -165,6 +196,8 @@ Power grid
 ----------
 
 M1 and M2 rails, M5 and M6 straps, M7 straps outside the reserved bands, and M8 and M9 straps carrying power only, with the block's supply pins on M9. Each macro has a grid from its M4 pins to M5 and M6. For analysis the macros draw 6 mW (256x128) and 2 mW (256x32), 52 mW in all. With about 40 mW of logic the block dissipates about 90 mW in 0.038 mm2. The static drop limit of 2% is 14 mV at the typical 0.7 V, which needs a dense M8 and M9 mesh and straps over the macros. Inside a band, current reaches M6 only from the band's two edges, which is why no band is wider than about 20 um or touches the die edge.
+
+The grid is also the largest load on the detailed router, because every router worker loads each supply shape of its area with a 2 um halo and keeps it until its batch of 726 workers ends (run r14). The kit's M1 to M2 ties put a cut every 36 nm along every rail, 3.1 million cuts that made two thirds of a worker's supply shapes. The rails carry little current between straps, so we tie them every 0.54 um, which cuts the V1 count to about 210,000 and, by r14's estimate, a worker's memory by about a third. The M2 to M5 stacks at the crossings of the rails and the M5 straps (41,318 of them) were arrays whose 90 nm M3 bars stood within 0.3 um of 56% of the router's violations outside the macros, on 31% of the area (run r14, from r07's reports after the router's second pass), so each crossing now has one cut a layer. Both changes raise the static drop a little, and the sign-off's IR check judges them. The M5 pitch stays at 2.7 um.
 
 Timing budgets
 --------------

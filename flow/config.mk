@@ -25,6 +25,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Clock-pin slew is judged at TT, so reports of the clock tree load it too.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
@@ -47,6 +49,9 @@ export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
+# Unit resistance and capacitance by layer for the estimates of placement,
+# the clock tree and global routing, fitted to OpenRCX (run r13).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/estimate_rc.tcl
 export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
@@ -56,10 +61,26 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 # again with the built tree, so that port budgets count from the real latency.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS = 1
-# One LVT buffer family, BUFx12 at the root. cts_post.tcl evens out the
-# free register tree against the branches behind the clock gates.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+# One tree from the port for the free registers and the clock gates, whose
+# insertion delay the builder must not weigh, or it gives the gates a tree
+# of their own beside the registers'. Leaf clusters of 12 sinks within 12 um
+# keep clock-pin slew under 60 ps at the slow corner, since a gate's clock
+# pin loads a leaf several times as much as a register's. One LVT buffer
+# family, BUFx12 at the root.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 12 \
   -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Each clock gate is copied until its registers fit 24 to a copy within
+# 15 um (cts_pre.tcl).
+export CTS_GATE_SINKS = 24
+export CTS_GATE_SPAN = 15
+# Delay of the SRAM subtree at SS, two BUFx12 stages and their wires, and
+# of one BUFx4 stage ahead of a group of free registers.
+export CTS_SRAM_SUBTREE = 80
+export CTS_FREE_STAGE = 35
+# Port registers are brought within this distance of the clk mean at SS,
+# against the sign-off's 46.9 ps, leaving the rest for the routed tree.
+export CTS_PORT_SKEW = 30
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10

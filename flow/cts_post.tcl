@@ -1,69 +1,3 @@
-# SRAM CLOCK PINS
-# The SRAMs get a small tree of their own, fed from the root net of the free
-# register tree: a BUFx12 at the middle of each half of the macro row and one
-# at each clock pin. They are then clocked about as early as the gated
-# registers that write them, which their 50 ps hold time needs.
-proc prs_new_buffer {name input x y} {
-  set block [ord::get_db_block]
-  set net [odb::dbNet_create $block ${name}_clk]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $net
-}
-
-set block [ord::get_db_block]
-set sram_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst findITerm clk] getNet] eq "NULL"} {
-    set box [[$inst findITerm clk] getBBox]
-    lappend sram_pins [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
-      [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-}
-if {[llength $sram_pins] != 10} {
-  error "expected 10 SRAM clock pins off the tree, found [llength $sram_pins]"
-}
-
-set root [$block findNet clknet_0_clk_regs]
-if {$root eq "NULL"} {
-  error "the free register tree has no net clknet_0_clk_regs"
-}
-set sram_pins [lsort -integer -index 1 $sram_pins]
-set index 0
-foreach half [list [lrange $sram_pins 0 4] [lrange $sram_pins 5 9]] side {west east} {
-  set x 0
-  set y 0
-  foreach pin $half {
-    incr x [lindex $pin 1]
-    incr y [lindex $pin 2]
-  }
-  set middle [prs_new_buffer sram_clkbuf_$side $root [expr {$x / 5}] [expr {$y / 5}]]
-  foreach pin $half {
-    lassign $pin inst_name pin_x pin_y
-    set net [prs_new_buffer sram_clkbuf_$index $middle $pin_x $pin_y]
-    [[$block findInst $inst_name] findITerm clk] connect $net
-    puts "cts_post: $inst_name clk from sram_clkbuf_$index behind sram_clkbuf_$side"
-    incr index
-  }
-}
-source [file join [file dirname [info script]] lvt_tree.tcl]
-prs_lvt_clock_trees {clk pclk}
-
-# REGISTER TREE LATENCY
-# The tree builder puts delay buffers ahead of the free register tree to
-# match the subtrees behind the clock gates. The SRAM subtree then loads
-# that tree's root net, which left the free registers 43 ps after the gated
-# ones on average at SS (run r06), about one and a half buffers. Whole
-# buffers are taken off the end of the chain while the two means come closer.
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 proc prs_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -109,43 +43,178 @@ proc prs_register_means {} {
   return [list [expr {$gated_sum / $gated_count}] [expr {$free_sum / $free_count}]]
 }
 
-set block [ord::get_db_block]
-set regs_root [$block findInst clkbuf_regs_0_clk]
-if {$regs_root eq "NULL"} {
-  error "the free register tree has no root buffer clkbuf_regs_0_clk"
-}
-set delay_chain {}
-set net [[$regs_root findITerm A] getNet]
-while {1} {
-  set driver [prs_driver $net]
-  if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]] || [llength [$net getITerms]] != 2} {
-    break
-  }
-  set delay_chain [linsert $delay_chain 0 [$driver getInst]]
-  set net [[[$driver getInst] findITerm A] getNet]
-}
-lassign [prs_register_means] gated_mean free_mean
-puts "cts_post: [llength $delay_chain] delay buffers ahead of the free register tree"
-puts [format "cts_post: mean clock arrival at SS %.1f ps gated, %.1f ps free" $gated_mean $free_mean]
 
-if {[llength $delay_chain] > 0} {
-  set chain_start [get_property [get_pins [[lindex $delay_chain 0] getName]/A] arrival_max_rise]
-  set chain_end [get_property [get_pins [[lindex $delay_chain end] getName]/Y] arrival_max_rise]
-  set step [expr {($chain_end - $chain_start) / [llength $delay_chain]}]
-  set cut [expr {min([llength $delay_chain], max(0, round(($free_mean - $gated_mean) / $step)))}]
-  puts [format "cts_post: %.1f ps a delay buffer, %d taken off the free register tree" $step $cut]
-  if {$cut > 0} {
-    set removed [lrange $delay_chain end-[expr {$cut - 1}] end]
-    set regs_input [$regs_root findITerm A]
-    $regs_input disconnect
-    $regs_input connect [[[lindex $removed 0] findITerm A] getNet]
-    foreach buffer $removed {
-      set output [[$buffer findITerm Y] getNet]
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
+# FREE REGISTER STAGES
+# The registers outside the clock gates sit one gate and one subtree level
+# nearer the root than the gated ones (run r15: 312 and 395 ps at SS), and
+# port registers of both kinds must stay within 5% of the period of the
+# mean. Each group of free registers on a tree net therefore gets BUFx4
+# stages of its own, one at a time while the gap exceeds half a stage.
+proc prs_free_groups {} {
+  set block [ord::get_db_block]
+  set groups {}
+  set queue [list [[$block findBTerm clk] getNet]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match SDFH* [$master getName]]} {
+        lappend registers $iterm
+      } elseif {[string match BUF* [$master getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      }
+    }
+    if {[llength $registers] > 0} {
+      lappend groups [list $net $registers]
+    }
+  }
+  return $groups
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [prs_register_means] gated_mean free_mean
+puts [format "cts_post: mean clock arrival at SS %.1f ps gated, %.1f ps free" $gated_mean $free_mean]
+set block [ord::get_db_block]
+set stage_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set stage_delay $::env(CTS_FREE_STAGE)
+for {set stage 0} {$stage < 4 && $gated_mean - $free_mean > $stage_delay / 2} {incr stage} {
+  set index 0
+  foreach group [prs_free_groups] {
+    lassign $group net registers
+    set x 0
+    set y 0
+    foreach iterm $registers {
+      set box [$iterm getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set name clk_free_stage_${stage}_$index
+    set buffer [odb::dbInst_create $block $stage_master $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $buffer setLocation [expr {$x / [llength $registers] - [$stage_master getWidth] / 2}] \
+      [expr {$y / [llength $registers] - [$stage_master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  estimate_parasitics -placement
+  lassign [prs_register_means] gated_mean free_mean
+  puts [format "cts_post: stage %d on %d free groups, mean clock arrival at SS %.1f ps gated, %.1f ps free" \
+    $stage $index $gated_mean $free_mean]
+}
+
+# SRAM CLOCK PINS
+# The SRAMs get a small tree of their own: a BUFx12 at the middle of each
+# half of the macro row and one at each clock pin. Each half hangs on the
+# trunk net nearest to it whose arrival lies one SRAM subtree ahead of the
+# registers' mean, so that the SRAMs are clocked about as early as the
+# registers that write them, which their 50 ps hold time needs.
+proc prs_new_buffer {name input x y} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst findITerm clk] getNet] eq "NULL"} {
+    set box [[$inst findITerm clk] getBBox]
+    lappend sram_pins [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+if {[llength $sram_pins] != 10} {
+  error "expected 10 SRAM clock pins off the tree, found [llength $sram_pins]"
+}
+
+lassign [prs_register_means] gated_mean free_mean
+set sram_target [expr {$gated_mean - $::env(CTS_SRAM_SUBTREE)}]
+
+# Trunk nets drive at least one more buffer.
+set trunk {}
+set queue [list [[$block findBTerm clk] getNet]]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      lappend queue $output
+      set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+      if {$arrival <= $sram_target} {
+        lappend trunk [list $output [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] $arrival]
+      }
     }
   }
 }
+if {[llength $trunk] == 0} {
+  error "no trunk net arrives before [format %.1f $sram_target] ps"
+}
+set sram_pins [lsort -integer -index 1 $sram_pins]
+set index 0
+foreach half [list [lrange $sram_pins 0 4] [lrange $sram_pins 5 9]] side {west east} {
+  set x 0
+  set y 0
+  foreach pin $half {
+    incr x [lindex $pin 1]
+    incr y [lindex $pin 2]
+  }
+  set x [expr {$x / 5}]
+  set y [expr {$y / 5}]
+  set best {}
+  foreach candidate $trunk {
+    lassign $candidate net net_x net_y arrival
+    set cost [expr {abs($net_x - $x) + abs($net_y - $y) + 1000.0 * ($sram_target - $arrival)}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $net $cost $arrival]
+    }
+  }
+  lassign $best root cost arrival
+  puts [format "cts_post: %s SRAMs behind %s, %.1f ps at SS, target %.1f ps" $side [$root getName] $arrival $sram_target]
+  set middle [prs_new_buffer sram_clkbuf_$side $root $x $y]
+  foreach pin $half {
+    lassign $pin inst_name pin_x pin_y
+    set net [prs_new_buffer sram_clkbuf_$index $middle $pin_x $pin_y]
+    [[$block findInst $inst_name] findITerm clk] connect $net
+    puts "cts_post: $inst_name clk from sram_clkbuf_$index behind sram_clkbuf_$side"
+    incr index
+  }
+}
+estimate_parasitics -placement
+source [file join [file dirname [info script]] cts_ports.tcl]
+source [file join [file dirname [info script]] lvt_tree.tcl]
+prs_lvt_clock_trees {clk pclk}
+
+lassign [prs_register_means] gated_mean free_mean
+puts [format "cts_post: mean clock arrival at SS %.1f ps gated, %.1f ps free" $gated_mean $free_mean]
 
 global_connect
 detailed_placement

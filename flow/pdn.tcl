@@ -54,8 +54,15 @@ add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.7 -pitch 5.4 -offset 2.0
 
 # Via arrays at the default cut pitch break the deck's V6 and V8 spacing.
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The M1 to M2 ties take a cut every 0.54 um instead of every 36 nm. The
+# dense ties were two thirds of the supply cuts that each router worker
+# loads and keeps until its batch ends (run r14: 3.1 million cuts, 31 MB a
+# worker).
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
+# One cut a layer at each M2 to M5 crossing. The arrays' 90 nm M3 bars stood
+# within 0.3 um of 56% of the router's violations outside the macros, on 31%
+# of the area (run r14).
+add_pdn_connect -grid core -layers {M2 M5} -max_rows 1 -max_columns 1
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}

@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 SIGNOFF_CONFIG := signoff/basilisk_prs.toml
 
-.PHONY: synth floorplan place cts grt route eco eco2 eco3 eco4 final views signoff picture model vectors ci ci-function \
+.PHONY: synth floorplan place cts grt route eco final views signoff picture model vectors ci ci-function \
   check-floorplan check-floorplan-selftest
 
 # STAGE STAMPS
@@ -106,68 +106,29 @@ route: grt
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc NUM_CORES=$(ROUTE_CORES) SKIP_REPORT_METRICS=1 && \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb)
 
-# The ECO reads the router's database, kept as 5_route_drt.odb, repairs
-# setup, hold and antennas on extracted parasitics, and writes 5_route.odb,
-# which the finishing steps read. Extraction, edits and routing run in
+# The ECO reads the router's database, kept as 5_route_drt.odb, and writes
+# 5_route.odb for the finishing steps. Extraction, edits and routing run in
 # sessions of their own: extraction drops the router's patch wires, and the
-# router needs the memory that the timer's parasitics hold.
+# router needs the memory that the timer's parasitics hold. The edit session
+# adds the typical corner, where the sign-off judges clock-pin slew. Without
+# an edit it writes no database, and the router's database passes on.
 eco: route
-	$(call staged,eco,$(LOGS)/5_4_eco.log,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl,ECO,route, \
+	$(call staged,eco,$(LOGS)/5_4_eco.log,flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl \
+	  flow/estimate_rc.tcl,CORNERS|ECO,route, \
 	  rm -f $(RESULTS)/5_4_eco_edit.odb; \
 	  [ -f $(RESULTS)/5_route_drt.odb ] || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb; \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
-	    ECO_DB=5_route_drt.odb ECO_SPEF=5_4_eco_r0 NUM_CORES=$(ROUTE_CORES) && \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=$(ROUTE_CORES) && \
+	    ECO_DB=5_route_drt.odb ECO_SPEF=5_4_eco NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_DB=5_route_drt.odb ECO_SPEF=5_4_eco CORNERS='slow typical fast' NUM_CORES=4 && \
 	  if [ -f $(RESULTS)/5_4_eco_edit.odb ]; then \
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route NUM_CORES=$(ROUTE_CORES); \
 	  else \
 	    cp $(RESULTS)/5_route_drt.odb $(RESULTS)/5_route.odb; \
-	  fi && \
-	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_r1.odb)
+	  fi)
 
-# The second round reads the first round's routed database, kept as
-# 5_4_eco_r1.odb, from a SPEF of its own, and writes 5_route.odb again.
-eco2: eco
-	$(call staged,eco2,$(LOGS)/5_5_eco2.log,flow/eco_extract.tcl flow/eco.tcl flow/eco2.tcl flow/eco_route.tcl, \
-	  ECO|ECO ROUND TWO,eco, \
-	  rm -f $(RESULTS)/5_4_eco_edit.odb; \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract \
-	    ECO_DB=5_4_eco_r1.odb ECO_SPEF=5_4_eco_r1 NUM_CORES=$(ROUTE_CORES) && \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2 NUM_CORES=$(ROUTE_CORES) && \
-	  if [ -f $(RESULTS)/5_4_eco_edit.odb ]; then \
-	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco2_route NUM_CORES=$(ROUTE_CORES); \
-	  else \
-	    cp $(RESULTS)/5_4_eco_r1.odb $(RESULTS)/5_route.odb; \
-	  fi && \
-	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_r2.odb)
-
-# The third round reads the second round's routed database, kept as
-# 5_4_eco_r2.odb, and writes 5_route.odb again (eco_round.tcl).
-eco3: eco2
-	$(call staged,eco3,$(LOGS)/5_6_eco3.log,flow/eco_extract.tcl flow/eco.tcl flow/eco_lib.tcl flow/eco_round.tcl \
-	  flow/eco_route.tcl,ECO|ECO ROUND THREE,eco2, \
-	  rm -f $(RESULTS)/5_4_eco_edit.odb; \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_6_eco3_extract \
-	    ECO_DB=5_4_eco_r2.odb ECO_SPEF=5_4_eco_r2 NUM_CORES=$(ROUTE_CORES) && \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=5_6_eco3 \
-	    ECO_ROUND=3 ECO_IN=5_4_eco_r2.odb ECO_IN_SPEF=5_4_eco_r2 NUM_CORES=$(ROUTE_CORES) && \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco3_route NUM_CORES=$(ROUTE_CORES) && \
-	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_r3.odb)
-
-# The fourth round reads the third round's routed database, kept as
-# 5_4_eco_r3.odb, and writes 5_route.odb again (eco4.tcl).
-eco4: eco3
-	$(call staged,eco4,$(LOGS)/5_7_eco4.log,flow/eco_extract.tcl flow/eco.tcl flow/eco_lib.tcl flow/eco4.tcl \
-	  flow/eco_route.tcl,ECO|ECO ROUND FOUR,eco3, \
-	  rm -f $(RESULTS)/5_4_eco_edit.odb; \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_7_eco4_extract \
-	    ECO_DB=5_4_eco_r3.odb ECO_SPEF=5_4_eco_r3 NUM_CORES=$(ROUTE_CORES) && \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco4.tcl RUN_LOG_NAME_STEM=5_7_eco4 NUM_CORES=$(ROUTE_CORES) && \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_7_eco4_route NUM_CORES=$(ROUTE_CORES) && \
-	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_r4.odb)
-
-final: eco4
-	$(call staged,final,$(RESULTS)/6_final.gds,flow/final_pre.tcl,FINISHING,eco4, \
+final: eco
+	$(call staged,final,$(RESULTS)/6_final.gds,flow/final_pre.tcl,FINISHING,eco, \
 	  $(ORFS) do-finish do-gds NUM_CORES=$(ROUTE_CORES))
 
 # HAND-OFF VIEWS

@@ -81,6 +81,9 @@ export CTS_FREE_STAGE = 35
 # Port registers are brought within this distance of the clk mean at SS,
 # against the sign-off's 46.9 ps, leaving the rest for the routed tree.
 export CTS_PORT_SKEW = 30
+# A late port register moved up the tree must keep its clock-pin slew
+# under this figure at SS, 10 ps inside the sign-off's 60 ps at TT.
+export CTS_PORT_SLEW = 50
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -96,71 +99,16 @@ export OR_SEED = 7
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 
 # ECO
-# One round on the routed database with extracted parasitics: clock pins and
-# drivers over their slew limits, setup repair to the setup margin, BUFx2
-# strings on hold endpoints under the hold margin and antenna diodes, then
-# the touched nets routed again.
-# Clock pins over ECO_CLOCK_SLEW ps at the slow corner move to a leaf of
-# their own tree within ECO_CLOCK_REHANG um or get BUFx12 stages every
-# ECO_CLOCK_SPAN um; drivers whose loads see more than ECO_SLEW ps are
-# resized (sign-off allows 60 ps at clock pins at TT and 320 ps elsewhere).
-export ECO_HOLD_MARGIN = 5
+# One stage on the router's database: extraction, edits and the router's
+# steps, each in a session of its own. The edit session reads the one SPEF
+# at SS, TT and FF. Setup and hold margins are in ps, slew and capacitance
+# margins in percent of each pin's Liberty limit. Clock sinks are repaired
+# to ECO_CLOCK_SLEW ps at TT, where the sign-off allows 60.
 export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 10
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
 export ECO_CLOCK_SLEW = 50
-export ECO_CLOCK_REHANG = 20
-export ECO_CLOCK_SPAN = 35
-export ECO_SLEW = 290
-# Run r08 ran no round: its round, with the router in the same session,
-# was killed for memory. At most one round.
-export ECO_ROUNDS = 1
-
-# ECO ROUND TWO
-# A second round on the first round's routed database (eco2.tcl), with the
-# SDC read again so that port budgets count from the routed tree. Clock pins
-# over ECO2_CLOCK_SLEW ps at the slow corner get one BUFx12 at their centroid
-# (sign-off allows 60 ps at TT; run r09's worst pin read 79.7 ps here and
-# 73.4 ps at TT). Port registers of clk more than ECO2_PORT_SKEW ps after the
-# mean arrival move to a net of their own tree within ECO2_PORT_REHANG um
-# (sign-off allows 46.9 ps). repair_design runs with margins in percent.
-export ECO2_CLOCK_SLEW = 60
-export ECO2_PORT_SKEW = 42
-export ECO2_PORT_REHANG = 40
-export ECO2_SLEW_MARGIN = 10
-export ECO2_CAP_MARGIN = 5
-export ECO2_SETUP_MARGIN = 15
-export ECO2_HOLD_MARGIN = 8
-export ECO2_REROUTE_NETS = u_tile_buf/mask_rdata[32]
-
-# ECO ROUND THREE
-# Rounds from the third on (eco_round.tcl) make no new clock net: a clock
-# net with a pin over ECO3_CLOCK_SLEW ps at the slow corner gets a larger
-# driver (run r10: 65.5 ps at TT at a pin that read 56.7 ps at the slow
-# corner on r09). Hold strings go to ECO3_HOLD_MARGIN ps, setup sizing to
-# ECO3_SETUP_MARGIN ps; repair_design runs with margins in percent.
-export ECO3_CLOCK_SLEW = 52
-export ECO3_HOLD_MARGIN = 10
-export ECO3_SETUP_MARGIN = 15
-export ECO3_SLEW_MARGIN = 10
-export ECO3_CAP_MARGIN = 5
-
-# ECO ROUND FOUR
-# A fourth round on the third round's routed database (eco4.tcl). Buffers in
-# ECO4_REMOVE_BUFFERS come out (run r11: the third round's repair_design put
-# u_unpack/wire24508 on a net of 72 loads, 30.6 ps on 39 of the 45 setup
-# misses). Signal nets with load pins over ECO4_SLEW ps at either corner get
-# one BUFx12f repeater (sign-off allows 320 ps). Clock pins over
-# ECO4_CLOCK_SLEW ps at the slow corner move to a leaf of their own tree and
-# depth within ECO4_CLOCK_REHANG um whose pins read under ECO4_CLOCK_TARGET
-# ps (run r11: 66.1 ps at TT, limit 60, at pins that read about 57 ps at the
-# slow corner). Setup sizing to ECO4_SETUP_MARGIN ps, hold strings to
-# ECO4_HOLD_MARGIN ps; no repair_design.
-export ECO4_REMOVE_BUFFERS = u_unpack/wire24508
-export ECO4_SLEW = 290
-export ECO4_CLOCK_SLEW = 50
-export ECO4_CLOCK_REHANG = 25
-export ECO4_CLOCK_TARGET = 45
-export ECO4_SETUP_MARGIN = 15
-export ECO4_HOLD_MARGIN = 10
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl

@@ -214,9 +214,16 @@ vectors:
 
 # CI
 # The function groups of the sign-off and the flow to placement run side by
-# side, since neither reads the other's output.
+# side, since neither reads the other's output. The flow runs without -j,
+# because the flow's own goals of one stage must run in order.
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function place
+	@mkdir -p build
+	@status=0; \
+	$(MAKE) --no-print-directory ci-function > build/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory place || status=1; \
+	wait $$function || status=1; \
+	cat build/ci_function.log; \
+	exit $$status
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-floorplan-selftest

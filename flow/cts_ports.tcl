@@ -43,6 +43,8 @@ set block [ord::get_db_block]
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set port_limit $::env(CTS_PORT_SKEW)
 set port_index 0
+set moves {}
+set reverted 0
 for {set round 0} {$round < 4} {incr round} {
   set mean [prs_clock_mean]
   set early [dict create]
@@ -103,9 +105,31 @@ for {set round 0} {$round < 4} {incr round} {
       continue
     }
     set parent [[$driver findITerm A] getNet]
+    lappend moves [list $iterm [$iterm getNet] $parent]
     $iterm disconnect
     $iterm connect $parent
   }
   estimate_parasitics -placement
+
+  # A move onto a net that spans a whole branch can break the clock-pin
+  # slew, so such a move is taken back.
+  foreach move $moves {
+    lassign $move iterm leaf parent
+    sta::redirect_string_begin
+    report_slews [sta::find_pin "[[$iterm getInst] getName]/CLK"]
+    set line [string trim [sta::redirect_string_end]]
+    set slew 0.0
+    foreach value [regexp -all -inline {[0-9.]+} [lrange [split $line] 1 end]] {
+      set slew [expr {max($slew, $value)}]
+    }
+    if {$slew > $::env(CTS_PORT_SLEW)} {
+      $iterm disconnect
+      $iterm connect $leaf
+      incr reverted
+    }
+  }
+  set moves {}
+  estimate_parasitics -placement
 }
+puts "cts_ports: $reverted moves taken back for clock-pin slew over $::env(CTS_PORT_SLEW) ps"
 puts "cts_ports: $port_index delay buffers ahead of port registers"

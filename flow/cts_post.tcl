@@ -44,6 +44,86 @@ proc prs_register_means {} {
 }
 
 
+# SINKS ON TRUNK NETS
+# The tree builder leaves a few registers and gates on nets that also drive
+# buffers, such as a gate copy on a level-five net of 16 leaves whose clock
+# pin read 115 ps at SS (run r17). Each such sink moves to the nearest leaf
+# net below its own net, which keeps its gating and adds one or two levels.
+proc prs_is_sink {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$iterm getIoType] eq "INPUT"
+    && ([string match SDFH* [$master getName]] || [string match ICG* [$master getName]])}]
+}
+
+proc prs_leaf_nets {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set buffers {}
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend buffers $output
+        }
+      }
+    }
+    if {[llength $buffers] == 0 && $current ne $net} {
+      lappend leaves $current
+    }
+    set queue [concat $queue $buffers]
+  }
+  return $leaves
+}
+
+set block [ord::get_db_block]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  set drives_buffer 0
+  foreach iterm [$net getITerms] {
+    if {[prs_is_sink $iterm]} {
+      lappend sinks $iterm
+    } elseif {[$iterm getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set drives_buffer 1
+    }
+  }
+  if {!$drives_buffer || [llength $sinks] == 0} {
+    continue
+  }
+  set leaves {}
+  foreach leaf [prs_leaf_nets $net] {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend leaves [list $leaf [lindex [[$iterm getInst] getLocation] 0] [lindex [[$iterm getInst] getLocation] 1]]
+      }
+    }
+  }
+  if {[llength $leaves] == 0} {
+    continue
+  }
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    foreach leaf $leaves {
+      set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list [lindex $leaf 0] $distance]
+      }
+    }
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+    incr moved
+  }
+}
+puts "cts_post: $moved sinks moved from trunk nets to a leaf"
+
 # FREE REGISTER STAGES
 # The registers outside the clock gates sit one gate and one subtree level
 # nearer the root than the gated ones (run r15: 312 and 395 ps at SS), and

@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 SIGNOFF_CONFIG := signoff/basilisk_prs.toml
 
-.PHONY: synth floorplan place cts grt route eco final views signoff picture model vectors ci ci-function \
+.PHONY: synth floorplan place cts grt route eco final views top-trial signoff picture model vectors ci ci-function \
   check-floorplan check-floorplan-selftest
 
 # STAGE STAMPS
@@ -132,20 +132,42 @@ final: eco
 	  $(ORFS) do-finish do-gds NUM_CORES=$(ROUTE_CORES))
 
 # HAND-OFF VIEWS
-# Each corner's abstract and Liberty are written in a session of their own,
-# because a session with both corners gives the fast view the slow clock to
-# output.
+# One session a corner for the timing models (SS also writes the abstract)
+# and one a sign-off mode for the constraints. The TT cell libraries are the
+# approved copies that tech/setup_tech.py makes beside the SS and FF ones.
+# The FF model, which the top times hold with, carries the early clock to
+# output, the others the late one.
 views: final
-	$(call staged,views,$(HANDOFF)/basilisk_prs.lef,flow/views.tcl,FINISHING,final, \
-	  rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) && \
-	  for corner in slow fast; do \
-	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-	      CORNERS=$$corner HANDOFF_DIR=$(HANDOFF) || exit 1; \
+	$(call staged,views,$(HANDOFF)/basilisk_prs.lef,flow/views.tcl scripts/liberty_model.py constraints/basilisk_prs.sdc, \
+	  FINISHING,final, \
+	  rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/raw && \
+	  for run in SS:func:model TT:func:model FF:func:model SS:func:sdc SS:shift:sdc; do \
+	    IFS=: read -r corner mode view <<< "$$run"; \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$${corner}_$${mode}_$$view \
+	      SS_LIB_FILES='$$(SLOW_LIB_FILES)' FF_LIB_FILES='$$(FAST_LIB_FILES)' \
+	      TT_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	      CORNERS=$$corner SDC_MODE=$$mode VIEW=$$view HANDOFF_DIR=$(HANDOFF) || exit 1; \
+	    if [ $$view = model ]; then \
+	      raw=$(HANDOFF)/raw/basilisk_prs_$$corner; \
+	      python3 scripts/liberty_model.py $$raw.lib $(HANDOFF)/basilisk_prs_$$corner.lib --checks $$raw.checks \
+	        --outputs $$raw.outputs --arrival $$raw.arrival $$([ $$corner = FF ] && echo --early) || exit 1; \
+	    else \
+	      test -s $(HANDOFF)/basilisk_prs_$$mode.sdc || exit 1; \
+	    fi; \
 	  done && \
+	  test -s $(HANDOFF)/basilisk_prs.lef && \
 	  cp $(RESULTS)/6_final.gds $(HANDOFF)/basilisk_prs.gds && \
 	  cp $(RESULTS)/6_final.v $(HANDOFF)/basilisk_prs.v && \
-	  cp $(RESULTS)/6_final.spef $(HANDOFF)/basilisk_prs.spef && \
-	  cp $(RESULTS)/6_final.sdc $(HANDOFF)/basilisk_prs.sdc)
+	  cp $(RESULTS)/6_final.spef $(HANDOFF)/basilisk_prs.spef)
+
+# TOP-LEVEL TRIAL
+# Not part of ci or signoff. A top holds one instance of the abstract, times
+# its ports through the models and routes a bus on M7 through the bands.
+TOP_TRIAL := $(WORK_HOME)/top_trial
+top-trial:
+	@rm -rf $(TOP_TRIAL) && mkdir -p $(TOP_TRIAL)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/top_trial.tcl RUN_LOG_NAME_STEM=8_top_trial \
+	  HANDOFF_DIR=$(HANDOFF) TRIAL_DIR=$(TOP_TRIAL) BAND_PLAN=$(WORK_HOME)/plan/floorplan.tcl
 
 # SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if

@@ -171,11 +171,13 @@ target              fails on                                       planted fault
                     farther from the mean clock arrival than 5%    parasitics                                  as in sign-off)
                     of the period; a loaded driver without
                     parasitics
-``check-views``     hand-off views that disagree: the LEF, the     the slow model under the fast corner's      pass on r12's views
-                    netlist and both timing models with other      voltage as the fast model, a LEF without    (``make views``)
-                    port bits or directions, a LEF size other      the ``m_axi_wvalid`` pin
-                    than the die, a supply pin with an arc, a
-                    fast clock-to-output not below the slow one
+``check-views``     hand-off views that disagree: the LEF, the     an M7 obstruction in a band, a missing      pass on r12's views
+                    netlist and the SS, TT and FF models with      pin, the slow model as the fast one, a pin  (run r16)
+                    other port bits, an M7 shape inside a band     without supplies, a func SDC without its
+                    of the floorplan, a signal pin without         case analysis, a setup 200 ps short
+                    supplies, an SDC without its mode's budgets,
+                    a model off the sign-off's port timing by
+                    more than +20 or -100 ps
 =================== ============================================== =========================================== =========================
 
 The SDC sets no ``set_max_transition -clock_path``, so the clock-path slew script that such a limit calls for is not written. Clock slew is judged by the sign-off's electrical check against Liberty's limits.

@@ -22,6 +22,7 @@ r12   ``93495fb``              sign-off     +6.80     0          +5.20    0     
 r13a  ``6311afd``              synthesis    not run   not run    not run  not run    none    77,450      not read   ``verification.rst``
 r14   r06's global route       router       not run   not run    not run  not run    11,172  78,077      not read   ``r14_router.rst``
 r15   ``18dc340`` and later    clock tree   +2.17     0          +3.60    not run    none    78,077      14,764     ``r15_floorplan_clock_tree.rst``
+r16   r12's final database     views        not run   not run    not run  not run    not run 78,077      not read   ``r16_handoff_views.rst``
 r17   ``62b5ae0``              global route +0.48     0          +10.0    0          none    77,450      not read   ``r17_rebuild.rst``
 ===== ======================== ============ ========= ========== ======== ========== ======= =========== ========== ==========================
 

@@ -162,32 +162,19 @@ check-clock-selftest:
 	@echo "check-clock-selftest: the unparsed line, the late register and the missing parasitics were found"
 
 # HAND-OFF VIEWS
-# Reads build/handoff (make views) and the final DEF for the die.
+# Reads build/handoff (make views), the floorplan's plan folder for the die
+# and the M7 bands, the sign-off configuration and the timing of mode func
+# that a sign-off run leaves in build/signoff/basilisk_prs.
 check-views:
-	python3 scripts/check_views.py --handoff build/handoff
+	python3 scripts/check_views.py --handoff build/handoff --work $(CHECKS_BUILD)/views
 
-# The planted copy has a fast model that is the slow one under the fast
-# corner's voltage, as a session with both corners loaded writes it, and an
-# abstract that lost the pin of m_axi_wvalid.
+# The self-test plants, each in a copy of the views of its own, an M7
+# obstruction in a band, a missing pin, the slow model as the fast one, a
+# pin without supplies, a func SDC without its case analysis and a setup
+# 200 ps short, and passes only when each fails on its own item.
 VIEWS_FAULT := $(CHECKS_BUILD)/views_fault
 check-views-selftest:
-	@rm -rf $(VIEWS_FAULT) && mkdir -p $(VIEWS_FAULT)
-	for view in basilisk_prs.gds basilisk_prs.spef basilisk_prs.v basilisk_prs.sdc basilisk_prs_slow.lib; do \
-	  ln -s $(abspath build/handoff)/$$view $(VIEWS_FAULT)/$$view; \
-	done
-	sed 's/^\( *nom_voltage *: *\)0\.63;/\10.77;/' build/handoff/basilisk_prs_slow.lib > $(VIEWS_FAULT)/basilisk_prs_fast.lib
-	test "$$(diff build/handoff/basilisk_prs_slow.lib $(VIEWS_FAULT)/basilisk_prs_fast.lib | grep -c '^<')" = 1
-	awk '/^  PIN m_axi_wvalid$$/ { skip = 1 } !skip { print } skip && /^  END m_axi_wvalid$$/ { skip = 0 }' \
-	  build/handoff/basilisk_prs.lef > $(VIEWS_FAULT)/basilisk_prs.lef
-	test "$$(grep -c '^  PIN ' $(VIEWS_FAULT)/basilisk_prs.lef)" = "$$(( $$(grep -c '^  PIN ' build/handoff/basilisk_prs.lef) - 1 ))"
-	@status=0; python3 scripts/check_views.py --handoff $(VIEWS_FAULT) > $(VIEWS_FAULT)/check.log 2>&1 || status=$$?; \
-	grep -E '^(FAIL|VIEWS|check_views)' $(VIEWS_FAULT)/check.log || true; \
-	if [ $$status -ne 1 ]; then echo "check-views-selftest: exit status $$status, not 1"; exit 1; fi
-	@grep -q '^FAIL clock to output: .* [1-9][0-9]* not faster' $(VIEWS_FAULT)/check.log || \
-	  { echo "check-views-selftest: the slow delays in the fast model were not reported"; exit 1; }
-	@grep -q '^FAIL LEF: 1447 port bits; 1 missing m_axi_wvalid' $(VIEWS_FAULT)/check.log || \
-	  { echo "check-views-selftest: the missing LEF pin was not reported"; exit 1; }
-	@echo "check-views-selftest: the slow fast model and the missing pin were found"
+	python3 scripts/check_views.py --handoff build/handoff --work $(CHECKS_BUILD)/views --selftest $(VIEWS_FAULT)
 
 # APB REGISTER UNIT BENCH
 # Icarus runs tb/unit/prs_apb_regs_tb.sv on rtl/prs_apb_regs.sv and

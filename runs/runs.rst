@@ -19,6 +19,7 @@ r09   ``7526bf8``              sign-off     -9.04     -160       -13.60   0     
 r10   ``32ef1ed``              sign-off     -7.29     -13        -17.08   0          0       78,077      14,028     ``r10_eco2.rst``
 r11   ``994bcfc``              sign-off     -24.72    -436       +9.65    0          0       78,077      14,049     ``r11_eco3.rst``
 r12   ``93495fb``              sign-off     +6.80     0          +5.20    0          0       78,077      14,057     ``r12_eco4.rst``
+r13   ``fecf71f`` scripts      analysis     not run   not run    not run  not run    none    78,077      not read   ``r13_rc_correlation.rst``
 r13a  ``6311afd``              synthesis    not run   not run    not run  not run    none    77,450      not read   ``verification.rst``
 r14   r06's global route       router       not run   not run    not run  not run    11,172  78,077      not read   ``r14_router.rst``
 r15   ``18dc340`` and later    clock tree   +2.17     0          +3.60    not run    none    78,077      14,764     ``r15_floorplan_clock_tree.rst``

@@ -12,9 +12,8 @@ CUTS = ["V1", "V2", "V3", "V4", "V5", "V6"]
 SIZE_BINS = [(1, 1, "1"), (2, 4, "2-4"), (5, 16, "5-16"), (17, 128, "17-128"), (129, 10**9, "over 128")]
 WORST_ENDPOINTS = 1000
 SLEW_LIMIT = 320.0
-# Pins over this share of the limit in either view decide the slew margin.
-SLEW_WATCH = 0.85
 LONG_NET = 100.0  # um of routed wire
+CLOCK_CLOSE = 20.0  # ps of capture clock delay between the two views
 # estimate_parasitics writes one SPEF a corner. No RC value here is set per
 # corner, so they are alike and the slow one is read.
 ESTIMATE_CORNER = "slow"
@@ -87,7 +86,7 @@ def read_rc_tcl(path):
 
 # NETS AND ROUTED WIRES
 # Centre-line length per metal layer and vias per cut layer of every net in
-# the DEF. A via of n cuts counts 1/n towards its cut layer's resistance.
+# the DEF. A via of n cuts counts 1/n towards the resistance of its cut layer.
 def read_nets(path):
     if not Path(path).exists():
         fail(f"{path} is missing")
@@ -224,7 +223,8 @@ def read_wire_lengths(path):
 # SPEF
 # Total capacitance (fF), total resistance (ohm) and the Elmore delay (ps)
 # from the driver to every load pin, with coupling capacitance taken to
-# ground. Pins are named instance/pin.
+# ground and the input capacitance of the load pins added. Pins are named
+# instance/pin.
 def split_node(word):
     for index in range(len(word) - 1, 0, -1):
         if word[index] == ":" and word[index - 1] != "\\":
@@ -233,9 +233,10 @@ def split_node(word):
 
 
 class Spef:
-    def __init__(self, path, delays=True):
+    def __init__(self, path, delays=True, load_caps=None):
         self.path = path
         self.with_delays = delays
+        self.load_caps = load_caps or {}
         self.names = {}
         self.cap_scale = None
         self.res_scale = None
@@ -306,6 +307,8 @@ class Spef:
         return self
 
     def finish(self, net):
+        for load in net["loads"]:
+            net["caps"][load] = net["caps"].get(load, 0.0) + self.load_caps.get(load, 0.0)
         delays = elmore(net) if self.with_delays else {}
         if delays is None:
             self.broken.append(net["name"])
@@ -366,8 +369,8 @@ def elmore(net):
 
 
 # TIMING DUMPS
-# Slew lines are "pin slew"; endpoint lines are "pin slack arrival required
-# clock", the last being the capture clock's delay, all in ps.
+# Slew lines are "pin slew", endpoint lines "pin slack arrival required
+# clock", the last being the delay of the capture clock, all in ps.
 def read_table(path, columns):
     if not Path(path).exists():
         fail(f"{path} is missing")
@@ -454,9 +457,8 @@ def match(spef, studied, label):
         fail(f"{label}: {len(broken)} nets without a path from driver to every load, first {broken[:5]}")
 
 
-def view_spef(data, view, delays=True):
-    spef = Spef(data / f"{view}_{ESTIMATE_CORNER}.spef", delays).read()
-    return spef
+def view_spef(data, view, delays=True, load_caps=None):
+    return Spef(data / f"{view}_{ESTIMATE_CORNER}.spef", delays, load_caps).read()
 
 
 def read_probes(data, studied):
@@ -490,10 +492,10 @@ def command_fit(arguments):
     match(placement, studied, "placement estimate")
     probes = read_probes(data, studied)
 
-    report = {"nets": len(studied), "lengths": {}, "vias": {}, "pin_part": {}, "placement_c": {}, "placement_r": {}}
+    report = {"nets": len(studied), "lengths": {}, "vias": {}}
 
-    # Lengths per layer: the DEF as read here, the router's own report, the
-    # global router's report and the estimator's probes.
+    # Lengths per layer from the DEF as read here, the report of the detailed
+    # router, that of the global router and the probes.
     for layer in ["M1"] + LAYERS:
         report["lengths"][layer] = {
             "def": sum(wires[name]["length"].get(layer, 0.0) for name in studied),
@@ -509,7 +511,7 @@ def command_fit(arguments):
         if report["lengths"][layer]["estimate"] <= 0:
             fail(f"no estimated wire on {layer}")
 
-    # The probes must give the platform's estimate back.
+    # The probes must give back the estimate with the platform values.
     capacitance_model = [sum(platform["layer"][layer][1] * probes[name][layer] for layer in ["M1"] + LAYERS)
                          for name in studied]
     resistance_model = [1000.0 * (sum(platform["layer"][layer][0] * probes[name][layer] for layer in ["M1"] + LAYERS)
@@ -529,8 +531,8 @@ def command_fit(arguments):
     report["routed_r"] = fit([dict(wires[name]["length"], **wires[name]["cuts"]) for name in studied],
                              resistance_targets, LAYERS + CUTS)
 
-    # The estimator's own lengths against extraction. M1 and the vias keep
-    # the platform's values, and their share is taken off the targets.
+    # Lengths of the estimate itself against extraction. M1 and the vias keep
+    # the platform values, and their share is taken off the targets.
     fixed_c = [platform["layer"]["M1"][1] * probes[name]["M1"] for name in studied]
     fixed_r = [1000.0 * (platform["layer"]["M1"][0] * probes[name]["M1"]
                          + sum(platform["via"][cut] * probes[name][cut] for cut in CUTS)) for name in studied]
@@ -538,26 +540,22 @@ def command_fit(arguments):
     report["estimate_c"] = fit(rows, [t - f for t, f in zip(capacitance_targets, fixed_c)], LAYERS)
     report["estimate_r"] = fit(rows, [t - f for t, f in zip(resistance_targets, fixed_r)], LAYERS)
 
-    # Placement estimate: a net's Steiner length is its estimated capacitance
-    # over the unit value, and its resistance also holds a fixed part at each
-    # pin, which stays. This build gives clock nets the signal values too
-    # (set_wire_rc -clock changes nothing there), so the signal values
-    # measure both kinds.
+    # Placement estimate of the signal nets. The Steiner length of a net is
+    # its estimated capacitance over the unit value, and its resistance also
+    # holds a fixed part at each pin, which stays.
     unit_r, unit_c = platform["wire"]["signal"]
-    for kind, net_kind in (("signal", "SIGNAL"), ("clock", "CLOCK")):
-        chosen = [name for name in studied if nets[name]["kind"] == net_kind]
-        steiner = [placement.nets[name]["total"] / unit_c for name in chosen]
-        pin_part = [placement.nets[name]["resistance"] - 1000.0 * unit_r * length
-                    for name, length in zip(chosen, steiner)]
-        rows = [{"length": length} for length in steiner]
-        report["pin_part"][kind] = spread(pin_part)
-        report["placement_c"][kind] = fit(rows, [extracted.nets[name]["total"] for name in chosen], ["length"])
-        report["placement_r"][kind] = fit(
-            rows, [extracted.nets[name]["resistance"] - part for name, part in zip(chosen, pin_part)], ["length"])
+    chosen = [name for name in studied if nets[name]["kind"] == "SIGNAL"]
+    steiner = [placement.nets[name]["total"] / unit_c for name in chosen]
+    pin_part = [placement.nets[name]["resistance"] - 1000.0 * unit_r * length for name, length in zip(chosen, steiner)]
+    rows = [{"length": length} for length in steiner]
+    report["pin_part"] = spread(pin_part)
+    report["placement_c"] = fit(rows, [extracted.nets[name]["total"] for name in chosen], ["length"])
+    report["placement_r"] = fit(rows, [extracted.nets[name]["resistance"] - part
+                                       for name, part in zip(chosen, pin_part)], ["length"])
 
     (data / "fit.json").write_text(json.dumps(report, indent=1))
     print_fit(report, platform)
-    for source in ("routed", "estimate"):
+    for source in ("routed", "capacitance", "estimate"):
         write_layer_rc(data / f"layer_rc_{source}.tcl", report, platform, source)
     if arguments.write:
         write_layer_rc(Path(arguments.write), report, platform, arguments.source)
@@ -593,41 +591,52 @@ def print_fit(report, platform):
         print(f"{key}: r2 {item['r2']:.4f}, rms {item['rms']:.3f}, residual % p5 {item['relative'][0]:.1f} "
               f"median {item['relative'][1]:.1f} p95 {item['relative'][2]:.1f}")
     unit_r, unit_c = platform["wire"]["signal"]
-    for kind in ("signal", "clock"):
-        fitted_c, fitted_r, pin = report["placement_c"][kind], report["placement_r"][kind], report["pin_part"][kind]
-        print(f"placement, {kind} nets: R flow {unit_r * 1000:.2f} fitted {fitted_r['values']['length']:.2f} ohm/um "
-              f"(r2 {fitted_r['r2']:.3f}), C flow {unit_c:.4f} fitted {fitted_c['values']['length']:.4f} fF/um "
-              f"(r2 {fitted_c['r2']:.3f}); fixed pin part ohm p5 {pin[0]:.1f} median {pin[1]:.1f} p95 {pin[2]:.1f}")
+    fitted_c, fitted_r, pin = report["placement_c"], report["placement_r"], report["pin_part"]
+    print(f"placement, signal nets: R flow {unit_r * 1000:.2f} fitted {fitted_r['values']['length']:.2f} ohm/um "
+          f"(r2 {fitted_r['r2']:.3f}), C flow {unit_c:.4f} fitted {fitted_c['values']['length']:.4f} fF/um "
+          f"(r2 {fitted_c['r2']:.3f}); fixed pin part ohm p5 {pin[0]:.1f} median {pin[1]:.1f} p95 {pin[2]:.1f}")
 
 
+# Layer sets. "routed" fits R and C to the routed wires, "capacitance" fits
+# C alone and keeps the platform R, "estimate" fits both to the lengths of
+# the global-route estimate itself.
 def write_layer_rc(path, report, platform, source):
-    if source == "routed":
-        note = "# Layer values fitted to routed lengths and vias against the extraction."
-    else:
-        note = "# Layer values fitted to the global-route estimate's own lengths against the extraction."
-    lines = ["# Made by scripts/rc_correlation.py fit (run r13) from OpenRCX's extraction of",
-             "# 5_route_drt.odb; rerun it rather than edit by hand.",
+    notes = {"routed": ["# Layer values fitted to routed lengths and vias against the extraction."],
+             "capacitance": ["# Layer capacitance fitted to routed lengths against the extraction. Layer",
+                             "# resistance stays at the platform values, which the global-route",
+                             "# estimate needs for its Elmore delays (run r13)."],
+             "estimate": ["# Layer values fitted to the lengths of the global-route estimate itself",
+                          "# against the extraction."]}
+    note = "\n".join(notes[source])
+    lines = ["# Made by scripts/rc_correlation.py fit (run r13) from the OpenRCX extraction of",
+             "# 5_route_drt.odb. Rerun it rather than edit by hand.",
              note,
              "",
              "# ROUTING LAYERS"]
     m1_r, m1_c = platform["layer"]["M1"]
     lines.append(f"set_layer_rc -layer M1 -resistance {m1_r:.5E} -capacitance {m1_c:.5E}")
     for layer in LAYERS:
-        resistance = report[f"{source}_r"]["values"][layer] / 1000.0
-        capacitance = report[f"{source}_c"]["values"][layer]
+        if source == "capacitance":
+            resistance = platform["layer"][layer][0]
+            capacitance = report["routed_c"]["values"][layer]
+        else:
+            resistance = report[f"{source}_r"]["values"][layer] / 1000.0
+            capacitance = report[f"{source}_c"]["values"][layer]
         lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.5E} -capacitance {capacitance:.5E}")
     lines += ["",
               "# VIAS",
-              "# The platform's values, kept. set_layer_rc -via also sets the cut layer",
+              "# The platform values, kept. set_layer_rc -via also sets the cut layer",
               "# resistance that OpenRCX uses for every via, so a change here changes the",
               "# extraction too."]
     for cut, resistance in sorted(platform["via"].items(), key=lambda item: int(item[0][1:])):
         lines.append(f"set_layer_rc -via {cut} -resistance {resistance:.2E}")
-    resistance = report["placement_r"]["signal"]["values"]["length"] / 1000.0
-    capacitance = report["placement_c"]["signal"]["values"]["length"]
+    resistance = report["placement_r"]["values"]["length"] / 1000.0
+    capacitance = report["placement_c"]["values"]["length"]
     lines += ["",
               "# PLACEMENT WIRES",
-              "# Clock nets take M5's values, as they are routed on M5 to M7.",
+              "# Clock nets take the M5 values, as they are routed on M5 to M7. Note that",
+              "# estimate_parasitics -placement gives the clock nets behind the clock gates",
+              "# the signal values.",
               f"set_wire_rc -signal -resistance {resistance:.5E} -capacitance {capacitance:.5E}",
               "set_wire_rc -clock -layer M5"]
     path.write_text("\n".join(lines) + "\n")
@@ -681,7 +690,7 @@ def timing_summary(data, view, corners):
 
 
 # Slack, data arrival and capture clock delay, estimate minus extraction,
-# over the extraction's worst endpoints.
+# over the worst endpoints of the extraction.
 def endpoint_spread(data, view, corner, delay):
     reference = read_endpoints(data / f"extracted.{corner}.{delay}.slack")
     estimate = read_endpoints(data / f"{view}.{corner}.{delay}.slack")
@@ -691,14 +700,20 @@ def endpoint_spread(data, view, corner, delay):
         fail(f"{view} {corner} {delay}: {len(missing)} endpoints not matched, first {missing[:5]}")
     result = {"endpoints": len(worst), "reference_range": (reference[worst[0]][0], reference[worst[-1]][0])}
     for position, part in ((0, "slack"), (1, "arrival"), (3, "clock")):
-        difference = [estimate[name][position] - reference[name][position] for name in worst]
-        result[part] = {"p1": percentile(difference, 1), "p5": percentile(difference, 5),
-                        "median": percentile(difference, 50), "p95": percentile(difference, 95),
-                        "p99": percentile(difference, 99), "min": min(difference), "max": max(difference)}
+        result[part] = spread_table([estimate[name][position] - reference[name][position] for name in worst])
+    close = [name for name in worst if abs(estimate[name][3] - reference[name][3]) <= CLOCK_CLOSE]
+    result["clock_close"] = len(close)
+    result["slack_clock_close"] = spread_table([estimate[name][0] - reference[name][0] for name in close])
     return result
 
 
-# Load pins are grouped by the kinds of net that r11's slew misses sat on.
+def spread_table(difference):
+    return {"p1": percentile(difference, 1), "p5": percentile(difference, 5), "median": percentile(difference, 50),
+            "p95": percentile(difference, 95), "p99": percentile(difference, 99),
+            "min": min(difference, default=math.nan), "max": max(difference, default=math.nan)}
+
+
+# Load pins are grouped by the kinds of net that the slew misses of r11 sat on.
 def slew_groups(extracted, wires, nets, studied):
     groups = {}
     for name in studied:
@@ -715,46 +730,49 @@ def slew_groups(extracted, wires, nets, studied):
     return groups
 
 
-# The margin m (percent) that repair_design needs so that a pin it leaves
-# at the reduced limit, 320 (1 - m/100) ps estimated, stays under 320 ps
-# extracted at the 99th percentile of extracted over estimated slew.
+# repair_design with a slew margin m works to 320 (1 - m/100) ps. The margin
+# that catches a share of the pins over 320 ps extracted is the one that
+# puts their estimated slew, at that share, over the reduced limit.
 def slew_margin(data, view, corner, groups):
     reference = read_values(data / f"extracted.{corner}.slew")
     estimate = read_values(data / f"{view}.{corner}.slew")
     missing = [pin for pin in reference if pin not in estimate]
     if missing:
         fail(f"{view} {corner}: slew of {len(missing)} pins not matched, first {missing[:5]}")
-    pins = {}
+    over = {}
     for pin, slew in reference.items():
         group = groups.get(pin)
-        if group is not None and max(slew, estimate[pin]) >= SLEW_WATCH * SLEW_LIMIT and estimate[pin] > 0:
-            pins.setdefault(group, []).append((slew, estimate[pin]))
-    signal = [ratio for group, items in pins.items() if group != "clock" for ratio in (s / e for s, e in items)]
-    margin = 100.0 * (1.0 - 1.0 / percentile(signal, 99))
-    summary = {"margin": margin, "groups": {}}
-    for group, items in pins.items():
-        ratios = [s / e for s, e in items]
-        over = [(s, e) for s, e in items if s > SLEW_LIMIT]
+        if group is not None and slew > SLEW_LIMIT:
+            over.setdefault(group, []).append(estimate[pin] / SLEW_LIMIT)
+    signal = [share for group, shares in over.items() if group != "clock" for share in shares]
+    if not signal:
+        fail(f"{view} {corner}: no signal pin over {SLEW_LIMIT} ps extracted")
+    margins = {f"{int(100 - low)}%": 100.0 * (1.0 - min(1.0, percentile(signal, low))) for low in (50, 5, 0)}
+    summary = {"margins": margins, "pins": len(signal), "groups": {}}
+    for group, shares in over.items():
         summary["groups"][group] = {
-            "pins": len(items), "over": len(over),
-            "over_read_under": sum(1 for s, e in over if e <= SLEW_LIMIT),
-            "over_caught": sum(1 for s, e in over if e > SLEW_LIMIT * (1.0 - margin / 100.0)),
-            "median": percentile(ratios, 50), "p95": percentile(ratios, 95), "p99": percentile(ratios, 99),
-            "max": max(ratios)}
+            "over": len(shares), "read_under": sum(1 for share in shares if share <= 1.0),
+            "caught_95": sum(1 for share in shares if share > 1.0 - margins["95%"] / 100.0),
+            "median": percentile(shares, 50), "low": min(shares)}
     return summary
 
 
 def command_compare(arguments):
     data = Path(arguments.data)
     nets, wires, studied = load_common(data)
-    extracted = Spef(data / "extracted.spef").read()
+    load_caps = read_values(data / "load_caps.txt")
+    extracted = Spef(data / "extracted.spef", load_caps=load_caps).read()
     match(extracted, studied, "extraction")
+    unknown = [load for name in studied for load in extracted.nets[name]["loads"]
+               if load not in load_caps and "/" in load]
+    if unknown:
+        fail(f"{len(unknown)} load pins without a capacitance, first {unknown[:5]}")
     corners = arguments.corners.split()
     groups = slew_groups(extracted, wires, nets, studied)
     report = {"views": {}, "timing": {"extracted": timing_summary(data, "extracted", corners)},
               "endpoints": {}, "slew": {}}
     for view_name in arguments.views:
-        view = view_spef(data, view_name)
+        view = view_spef(data, view_name, load_caps=load_caps)
         match(view, studied, view_name)
         report["views"][view_name] = net_errors(view, extracted, wires, nets, studied)
         del view
@@ -789,15 +807,42 @@ def print_compare(report, corners):
                 values = item[part]
                 print(f"{view:28} {key:10} {part:8} {values['p1']:8.2f} {values['p5']:8.2f} "
                       f"{values['median']:8.2f} {values['p95']:8.2f} {values['p99']:8.2f} {values['max']:8.2f}")
-    print(f"\nslew at load pins over {SLEW_WATCH * SLEW_LIMIT:.0f} ps in either view: extracted over estimated "
-          f"(median / p95 / p99 / max); pins over {SLEW_LIMIT:.0f} ps extracted, read under it, caught by the margin")
+    print(f"\nslew: estimated over {SLEW_LIMIT:.0f} ps at pins over {SLEW_LIMIT:.0f} ps extracted; slew margin (%) that "
+          "catches 50, 95 and 100% of the signal pins; per group: pins, read under the limit, caught at the 95% "
+          "margin, median and lowest share")
     for view, table in report["slew"].items():
         for corner, summary in table.items():
-            print(f"{view:28} {corner:5} slew margin {summary['margin']:.1f}%")
+            margins = " ".join(f"{key} {value:.1f}" for key, value in summary["margins"].items())
+            print(f"{view:28} {corner:5} {summary['pins']:4d} signal pins, margins {margins}")
             for group, item in sorted(summary["groups"].items()):
-                print(f"{'':28} {'':5} {group:16} pins {item['pins']:5d} {item['median']:6.3f} {item['p95']:6.3f} "
-                      f"{item['p99']:6.3f} {item['max']:6.3f} over {item['over']:4d} read under "
-                      f"{item['over_read_under']:4d} caught {item['over_caught']:4d}")
+                print(f"{'':34} {group:16} {item['over']:4d} {item['read_under']:4d} {item['caught_95']:4d} "
+                      f"{item['median']:6.3f} {item['low']:6.3f}")
+    print(f"\nslack, estimate minus extraction, at the worst {WORST_ENDPOINTS} endpoints whose capture clock delay "
+          f"agrees within {CLOCK_CLOSE:.0f} ps (p1 / p5 / median / p95 / p99 / max)")
+    for view, table in report["endpoints"].items():
+        for key, item in table.items():
+            values = item["slack_clock_close"]
+            print(f"{view:28} {key:10} {item['clock_close']:5d} {values['p1']:8.2f} {values['p5']:8.2f} "
+                  f"{values['median']:8.2f} {values['p95']:8.2f} {values['p99']:8.2f} {values['max']:8.2f}")
+
+
+# Two global routes of one database, each timed with the same values,
+# over the worst endpoints of the extraction.
+def command_repeat(arguments):
+    data, other = Path(arguments.data), Path(arguments.other)
+    for corner, delay in (("slow", "max"), ("fast", "min")):
+        reference = read_endpoints(data / f"extracted.{corner}.{delay}.slack")
+        first = read_endpoints(data / f"{arguments.view}.{corner}.{delay}.slack")
+        second = read_endpoints(other / f"{arguments.view}.{corner}.{delay}.slack")
+        worst = sorted(reference, key=lambda name: reference[name][0])[:WORST_ENDPOINTS]
+        missing = [name for name in worst if name not in first or name not in second]
+        if missing:
+            fail(f"{corner} {delay}: {len(missing)} endpoints not matched, first {missing[:5]}")
+        difference = [first[name][0] - second[name][0] for name in worst]
+        print(f"{arguments.view} {corner} {delay}: {data.name} minus {other.name}, worst {len(worst)} endpoints, ps: "
+              f"p1 {percentile(difference, 1):.2f} median {percentile(difference, 50):.2f} "
+              f"p99 {percentile(difference, 99):.2f}, largest {max(map(abs, difference)):.2f}; worst slack "
+              f"{min(v[0] for v in first.values()):.2f} and {min(v[0] for v in second.values()):.2f}")
 
 
 def main():
@@ -807,17 +852,23 @@ def main():
     fit_parser.add_argument("data")
     fit_parser.add_argument("--platform", required=True)
     fit_parser.add_argument("--write")
-    fit_parser.add_argument("--source", choices=["routed", "estimate"], default="routed")
+    fit_parser.add_argument("--source", choices=["routed", "capacitance", "estimate"], default="capacitance")
     compare_parser = commands.add_parser("compare")
     compare_parser.add_argument("data")
     compare_parser.add_argument("views", nargs="+")
     compare_parser.add_argument("--corners", default="slow fast")
+    repeat_parser = commands.add_parser("repeat")
+    repeat_parser.add_argument("data")
+    repeat_parser.add_argument("other")
+    repeat_parser.add_argument("view")
     arguments = parser.parse_args()
     try:
         if arguments.command == "fit":
             command_fit(arguments)
-        else:
+        elif arguments.command == "compare":
             command_compare(arguments)
+        else:
+            command_repeat(arguments)
     except Failure as error:
         print(f"rc_correlation: FAIL {error}", file=sys.stderr)
         sys.exit(1)

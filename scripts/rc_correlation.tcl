@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
+set script_dir [file dirname [file normalize [info script]]]
 set step $::env(RC_STEP)
 if { $step ni {extract extracted estimate} } {
   utl::error FLW 970 "rc_correlation: RC_STEP must be extract, extracted or estimate, not $step"
@@ -14,9 +15,9 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # TIMING DUMP
-# Per corner and check, every constrained endpoint's slack, data arrival,
-# required time and capture clock delay in ps, and the slew at every load
-# pin.
+# Per corner and check, the slack, data arrival, required time and capture
+# clock delay of every constrained endpoint in ps, and the slew at every
+# load pin.
 proc rc_write_timing { view } {
   foreach corner $::env(CORNERS) {
     foreach delay {max min} {
@@ -127,7 +128,17 @@ if { $step eq "extract" } {
 }
 
 # EXTRACTED TIMING
+# The input capacitance of every load pin, from the libraries of the first
+# corner, goes with it for the Elmore delays.
 if { $step eq "extracted" } {
+  set file [open $out_dir/load_caps.txt w]
+  foreach pin [get_pins -hierarchical *] {
+    if { [$pin is_load] && [$pin liberty_port] ne "NULL" } {
+      puts $file "[get_full_name $pin] [get_property [$pin liberty_port] capacitance]"
+    }
+  }
+  close $file
+
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $out_dir/extracted.spef
   }
@@ -136,8 +147,8 @@ if { $step eq "extracted" } {
 
 # ESTIMATES
 # global_route leaves every net with detailed wires alone, so the wires are
-# taken off in memory first; the database is never written. Global route
-# then runs with the grt stage's own hook, pin access and arguments.
+# taken off in memory first. The database is never written. Global route
+# then runs with the hook, pin access and arguments of the grt stage.
 if { $step eq "estimate" } {
   report_wire_length -net [get_nets -hierarchical *] -detailed_route -verbose \
     -file $out_dir/wire_length_detailed.txt
@@ -160,30 +171,42 @@ if { $step eq "estimate" } {
   report_wire_length -net [get_nets -hierarchical *] -global_route -verbose -file $out_dir/wire_length.txt
 
   # Unit capacitance on one metal layer and unit resistance on the cut layer
-  # below it, every other value near zero: each net's estimated totals are
-  # then the estimator's own length on that layer and its vias there.
-  if { [info exists ::env(RC_PROBES)] && $::env(RC_PROBES) } {
-    foreach level {1 2 3 4 5 6 7} {
-      foreach other {1 2 3 4 5 6 7} {
-        set_layer_rc -layer M$other -resistance 1e-9 -capacitance [expr { $other == $level ? 1.0 : 1e-9 }]
-      }
-      foreach cut {1 2 3 4 5 6 7 8} {
-        set_layer_rc -via V$cut -resistance [expr { $cut == $level - 1 ? 1.0 : 1e-9 }]
-      }
-      estimate_parasitics -global_routing -spef_file $out_dir/probe_M$level.spef
+  # below it, with every other value near zero, so that the estimated totals
+  # of a net are its estimated length on that layer and its vias below.
+  foreach level {1 2 3 4 5 6 7} {
+    foreach other {1 2 3 4 5 6 7} {
+      set_layer_rc -layer M$other -resistance 1e-9 -capacitance [expr { $other == $level ? 1.0 : 1e-9 }]
     }
+    foreach cut {1 2 3 4 5 6 7 8} {
+      set_layer_rc -via V$cut -resistance [expr { $cut == $level - 1 ? 1.0 : 1e-9 }]
+    }
+    estimate_parasitics -global_routing -spef_file $out_dir/probe_M$level.spef
   }
 
-  # RC_SETS holds {name file} pairs; an empty file keeps the platform's
-  # values, and any other is read over them.
-  foreach {name rc_file} $::env(RC_SETS) {
+  # Every RC set is timed on this one global route, because two global
+  # routes of the same database differ (1,122,485 and 1,148,860 um in run
+  # r13). The fit runs in between and writes the fitted sets, and RC_FIT,
+  # when given, names the copy for the flow. RC_SETS then holds {name file}
+  # pairs, each file read over the platform values.
+  proc rc_time_set { name rc_file } {
     source $::env(PLATFORM_DIR)/setRC.tcl
     if { $rc_file ne "" } {
       source $rc_file
     }
     foreach kind {global_routing placement} {
-      estimate_parasitics -$kind -spef_file $out_dir/${kind}_$name.spef
+      estimate_parasitics -$kind -spef_file $::out_dir/${kind}_$name.spef
       rc_write_timing ${kind}_$name
     }
+  }
+  rc_time_set platform ""
+
+  set fit_args [list --platform $::env(PLATFORM_DIR)/setRC.tcl]
+  if { [info exists ::env(RC_FIT)] } {
+    lappend fit_args --write $::env(RC_FIT)
+  }
+  exec python3 [file join $script_dir rc_correlation.py] fit $out_dir {*}$fit_args >@ stdout 2>@ stderr
+
+  foreach {name rc_file} $::env(RC_SETS) {
+    rc_time_set $name $rc_file
   }
 }

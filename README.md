@@ -74,6 +74,7 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 
 - The rebuild (run r17) has not been taken through detailed routing, the ECO stage, the finishing steps and the sign-off, and `make signoff` from an empty build folder has not been timed against its six-hour aim. The stages so far took 174 s (synthesis), 151 s (floorplan), 759 s (placement) and 935 s (clock tree) at 4 threads. The router's changes (sparse rail ties, single-cut stacks, one session of two full passes and repair steps) were measured only in part (run r14), and the ECO stage's edits were never routed (run r18).
 - Clock tree, from the review of the specification's Clock tree section (design review rows 19 to 36): at the clock tree stage of r17, 28 clock pins read over 60 ps at SS (worst 64.6 ps; none over 60 at TT, worst 47.0 ps); the common share of data paths stays near a quarter (r15) and is not read in r17, where clock-gating checks fill the report's worst 300 paths; copying the gates put their enable nets over wide areas (the stage read -193.6 ps on gate test inputs and -166.4 ps on enables of `u_bank_arb` write registers before repair, -11.7 ps after); the stage inserts 5,682 hold buffers, nearly all on scan inputs of chains stitched before the tree; SRAM clock arrivals, FF figures and the macro inputs' hold need are not reported; the leaf limit counts sinks, not load.
+- Global route still closes setup to a margin of 0 on an early fit of the unit RC (`flow/estimate_rc.tcl`). Run r13 derives `flow/layer_rc.tcl`, a setup margin of 92 ps at SS and a slew margin of 38% (specification, section Timing budgets); they are not in the flow, and whether repair at global route can reach them is untried. Two global routes of one database differed by up to 461 ps at single endpoints in r13, for a cause not found.
 - The select registers are copied once per bank, not once per beat group, because each bank's multiplexer feeds two groups and a multiplexer per group cost 1,881 cells in a trial synthesis (Basilisk-PRS microarchitecture note, section Select copies). No placement region keeps a rotator's cells together; the unpacker's spread was not read on the rebuild.
 - The proof that the select copies change no behaviour and the count of copies in the synthesized netlist are not checks in the repository.
 - The hand-off views (run r16, on r12's database) have one timing model per corner with `pg_pin` groups, one SDC per mode, and an abstract that `check-views` proves free in the four M7 bands; a trial top routed 1,372 M7 wires through the bands with no violation (`make top-trial`). The models are off sign-off by up to +15.6 ps (optimistic) and -85.6 ps at the ports judged, the reset-masked ready outputs read up to 130.8 ps optimistic and are not judged, and the trial ran unmirrored only. The views of the rebuild are not written yet, and `doc/integration.rst` gives r12's band edges.

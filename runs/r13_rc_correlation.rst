@@ -1,8 +1,8 @@
 r13: estimated against extracted parasitics on the routed netlist
 ===================================================================
 
-
 The flow of the rebuild (run r17, from ``9cc7f9f``) reads ``flow/estimate_rc.tcl``, an early fit of this run on the estimate's own lengths from a trial global route that later sessions did not reproduce. On that route it timed worse than the platform values (setup at SS -112.82 against -80.90 ps), and its ``set_wire_rc -clock`` line assumes the signal values for every clock net. The values that this record derives are ``flow/layer_rc.tcl``, and neither they nor the margins below are in the flow yet.
+
 Run r13 compares the resistance and capacitance that placement and global route use with the OpenRCX extraction, net by net and layer by layer, on one netlist. That netlist is the router database of the build folder (``5_route_drt.odb``), routed by the route stages of r08, from which the ECO rounds of r09 to r12 started. From the comparison it derives the values in ``flow/layer_rc.tcl`` and the margins for closing at global route. No stage of the flow ran and nothing in ``build/`` changed. Every session read a copy of the database and took 4 threads and at most 4.0 GB. All figures are from r13.
 
 What the flow used

@@ -141,14 +141,39 @@ The gate runs repeat every run on the synthesized netlist from three random star
 Select copies
 -------------
 
-The select copies that the Basilisk-PRS microarchitecture note describes (section Select copies) must not change behaviour. For ``prs_pack``, ``prs_unpack`` and ``prs_decomp``, Yosys' ``equiv_induct`` proved the RTL of run r13a equal to that of run r12, with clock gates modelled by ``clk2fflogic`` and each copy paired with its original. All 9,291, 19,824 and 5,654 equivalence points of the three modules were proved. The proof covers the induction step. The start is covered because each copy has the reset of its original, and the bench runs from reset. A planted copy that loads in an ``rf_abort`` cycle, and one that loads without ``accept``, each left points unproven. The synthesized netlist of run r13a holds every copy and every original under its own name, while a synthesis without the ``keep`` attributes merged them. Neither the proof nor the count of copies is a check in the repository yet.
+The select copies that the Basilisk-PRS microarchitecture note describes (section Select copies) must not change behaviour. For ``prs_pack``, ``prs_unpack`` and ``prs_decomp``, Yosys' ``equiv_induct`` proved the RTL of run r13a equal to that of run r12, with clock gates modelled by ``clk2fflogic`` and each copy paired with its original. All 9,291, 19,824 and 5,654 equivalence points of the three modules were proved. The proof covers the induction step. The start is covered because each copy has the reset of its original, and the bench runs from reset. A planted copy that loads in an ``rf_abort`` cycle, and one that loads without ``accept``, each left points unproven. The synthesized netlist of run r13a holds every copy and every original under its own name, while a synthesis without the ``keep`` attributes merged them.
+
+``make check-copies`` proves the copies on the current RTL alone, without an older RTL to compare with. It reads ``rtl/`` with the slang front end, keeps ``prs_pack``, ``prs_unpack`` and ``prs_decomp`` in ``basilisk_prs`` as the top connects them, deletes the other instances and flattens the rest. The outputs of the deleted instances are then free inputs, and the clock-gate cells stay black boxes. A register whose ``always_ff`` has the ``keep`` attribute is a copy when it is declared inside a generate block and an original when it is declared at module scope. Each copy is paired with the original that loads the same named signal (``input_offset_next`` for ``g_row[r].offset``). The copies of ``urec_class`` have no original left, so they are compared with ``g_position[0].class_code``. Two proofs are run on every pair:
+
+- ``equiv_induct -seq 1`` proves that pairs which are all equal stay equal one clock later. Every flop is clocked in each step, which is sound for gated clocks only because both flops of a pair share one clock net, so the check fails on a pair that does not.
+- ``equiv_simple`` proves the pair equal one clock after reset from any state, with ``reset`` tied high, and proves every clock gate in front of a copy open while ``reset`` is high.
+
+The check fails on an unproven pair, a copy without an original or an original without a copy, a module that is missing or holds no copies, and decompressor lane selects that read no copy. It then fails on any kept register bit that is not a flop of its own under its name in the synthesized netlist (``COPIES_NETLIST``, by default ``1_2_yosys.v``).
+
+Run r19 ran the check on the RTL of ``3ddb9d7`` and the synthesized netlist of run r17 in 6 to 7 s. Every copy was proved from the first clock with ``reset`` high on, and every kept register bit is a flop of its own:
+
+============== ============= ============= ============= ==============
+module         copies (bits) originals     proved (bits) netlist bits
+============== ============= ============= ============= ==============
+``prs_pack``   18 (52)       5 (14 bits)   18 (52)       66 of 66
+``prs_unpack`` 8 (20)        2 (6 bits)    7 (18)        26 of 26
+============== ============= ============= ============= ==============
+
+The unpacker's reference copy ``g_position[0].class_code`` is counted but has nothing to be proved against. ``prs_decomp`` holds no copy, and its lane selects ``g_lane[l].class_code`` read ``g_position[l].class_code`` of the unpacker. The clock gates in front of the copies (``u_gate_control`` and ``u_gate_record``) were proved open in reset. ``make check-copies-selftest`` plants a ``prs_unpack.sv`` whose bank copies of ``queue_out`` and ``queue_count`` load in ``rf_abort`` cycles, a ``prs_pack.sv`` whose row copies of ``input_offset`` load without ``accept``, and a netlist without the flop of ``g_bank[1].queue_out_copy[2]``. In run r19 the check failed on each and named exactly the four bank copies, the two row copies and the missing flop.
+
+The check has these limits:
+
+- The copies of ``urec_class`` are proved equal to one another only, so a fault that all four share would pass.
+- A copy must load the same named signal as its original. A copy written another way fails as unpaired even when it is equal.
+- The proof is of the RTL. In the netlist a scan shift loads copies and originals with unrelated values, and only the next reset makes them equal again.
+- The netlist count finds each flop by its name and does not look at its loads.
 
 The removal of the second spill slot cannot be proved on ``prs_axi_mgr`` alone, because the slot stays empty only under the sequencer's order of spills. It rests on that order, on the coverage of run r12, in which the slot never filled, and on the bench runs of run r13a.
 
 Project checks
 --------------
 
-Besides the sign-off command, ``make checks`` runs the project's own scripts on the latest database, and ``make check-cells``, ``make check-floorplan`` and ``make check-views`` (after ``make views``) run with ``make signoff``. Each has a self-test that plants one fault in a copy and passes only when the check fails on it.
+Besides the sign-off command, ``make checks`` runs the project's own scripts on the latest database (``check-copies`` on the RTL and the synthesized netlist), and ``make check-cells``, ``make check-floorplan`` and ``make check-views`` (after ``make views``) run with ``make signoff``. Each has a self-test that plants one fault in a copy and passes only when the check fails on it.
 
 =================== ============================================== =========================================== =========================
 target              fails on                                       planted fault of its self-test              last result
@@ -171,6 +196,10 @@ target              fails on                                       planted fault
                     farther from the mean clock arrival than 5%    parasitics                                  as in sign-off)
                     of the period; a loaded driver without
                     parasitics
+``check-copies``    a select copy not proved equal to its          bank copies that load in ``rf_abort``       pass on the RTL of
+                    original from reset on, a copy or original     cycles, row copies that load without        ``3ddb9d7`` and r17's
+                    left unpaired, a kept register bit without     ``accept``, a netlist without one copy      netlist (run r19)
+                    a flop of its own in the synthesized netlist   flop
 ``check-views``     hand-off views that disagree: the LEF, the     an M7 obstruction in a band, a missing      pass on r12's views
                     netlist and the SS, TT and FF models with      pin, the slow model as the fast one, a pin  (run r16)
                     other port bits, an M7 shape inside a band     without supplies, a func SDC without its

@@ -8,12 +8,13 @@ CHECKS_ODB ?=
 CHECKS_OPENROAD_PYTHON := openroad -python -no_init -no_splash -exit
 
 .PHONY: checks checks-selftest fourstate-sim fourstate-sim-selftest scan-shift-sim scan-shift-sim-selftest \
-  check-bands check-bands-selftest check-clock check-clock-selftest check-views check-views-selftest
+  check-bands check-bands-selftest check-clock check-clock-selftest check-views check-views-selftest \
+  check-copies check-copies-selftest
 
-checks: fourstate-sim scan-shift-sim check-bands check-clock unit-apb-regs
+checks: fourstate-sim scan-shift-sim check-bands check-clock unit-apb-regs check-copies
 
 checks-selftest: fourstate-sim-selftest scan-shift-sim-selftest check-bands-selftest check-clock-selftest \
-  check-views-selftest unit-apb-regs-selftest
+  check-views-selftest unit-apb-regs-selftest check-copies-selftest
 
 # FOUR-STATE SIMULATION
 # Reads rtl/*.sv, tests/fourstate/prs_fourstate_tb.sv, tb/models/ICGx2_ASAP7_75t_L.sv
@@ -212,3 +213,53 @@ unit-apb-regs-selftest:
 	  grep -q '^FAIL prs_apb_regs_tb' $(UNIT_APB_REGS_FAULT)/run/bench.log || \
 	  { echo "unit-apb-regs-selftest: the missing wrap was not reported"; exit 1; }
 	@echo "unit-apb-regs-selftest: the missing wrap of DONE_COUNT was found"
+
+# SELECT COPIES
+# Reads rtl/*.sv, the kit's Liberty for the clock gate and SRAM cells, which
+# stay black boxes, and the synthesized netlist.
+COPIES_NETLIST ?= $(CHECKS_RESULTS)/1_2_yosys.v
+check-copies:
+	python3 scripts/check_copies.py --build $(CHECKS_BUILD)/copies --netlist $(COPIES_NETLIST)
+
+# The planted copy of prs_unpack.sv loads the bank copies of queue_out and
+# queue_count in rf_abort cycles, that of prs_pack.sv loads the row copies of
+# input_offset without accept, and the planted netlist has lost the flop of
+# g_bank[1].queue_out_copy[2].
+COPIES_FAULT := $(CHECKS_BUILD)/copies_fault
+
+# $(1) case, $(2) options; the log is $(COPIES_FAULT)/$(1).log
+define run_copies_fault
+	@status=0; python3 scripts/check_copies.py --build $(COPIES_FAULT)/$(1) $(2) \
+	  > $(COPIES_FAULT)/$(1).log 2>&1 || status=$$?; \
+	grep -E '^(UNPROVED|MISSING|FAIL|check_copies)' $(COPIES_FAULT)/$(1).log || true; \
+	if [ $$status -ne 1 ]; then echo "check-copies-selftest: $(1) gave exit status $$status, not 1"; exit 1; fi
+endef
+
+check-copies-selftest:
+	@mkdir -p $(COPIES_FAULT)
+	sed '/^ *queue_out_copy <= .0;$$/,/^ *end else if (!rf_abort) begin$$/s/if (!rf_abort) //' \
+	  rtl/prs_unpack.sv > $(COPIES_FAULT)/prs_unpack.sv
+	test "$$(diff rtl/prs_unpack.sv $(COPIES_FAULT)/prs_unpack.sv | grep -c '^<')" = 1
+	sed '/^ *offset <= 3.d0;$$/,/^ *end else if (accept) begin$$/s/if (accept) //' \
+	  rtl/prs_pack.sv > $(COPIES_FAULT)/prs_pack.sv
+	test "$$(diff rtl/prs_pack.sv $(COPIES_FAULT)/prs_pack.sv | grep -c '^<')" = 1
+	awk '/^ *\(\*/ { if (held != "") print held; held = $$0; next } \
+	  /\\g_bank\[1\]\.queue_out_copy\[2\]\$$/ { skip = 1; held = "" } \
+	  skip { if (/\);$$/) skip = 0; next } \
+	  { if (held != "") print held; held = ""; print }' $(COPIES_NETLIST) > $(COPIES_FAULT)/netlist.v
+	test "$$(diff $(COPIES_NETLIST) $(COPIES_FAULT)/netlist.v | grep -c '^<')" = 6
+	$(call run_copies_fault,unpack,--netlist $(COPIES_NETLIST) --replace $(COPIES_FAULT)/prs_unpack.sv)
+	$(call run_copies_fault,pack,--netlist $(COPIES_NETLIST) --replace $(COPIES_FAULT)/prs_pack.sv)
+	$(call run_copies_fault,netlist,--netlist $(COPIES_FAULT)/netlist.v)
+	@test "$$(grep -c '^UNPROVED' $(COPIES_FAULT)/unpack.log)" = 4 && \
+	  grep -q '^UNPROVED prs_unpack g_bank\[0\]\.queue_out_copy against queue_out: induction step' $(COPIES_FAULT)/unpack.log && \
+	  grep -q '^UNPROVED prs_unpack g_bank\[1\]\.queue_count_copy against queue_count: induction step' $(COPIES_FAULT)/unpack.log || \
+	  { echo "check-copies-selftest: the bank copies that load in rf_abort cycles were not named"; exit 1; }
+	@test "$$(grep -c '^UNPROVED' $(COPIES_FAULT)/pack.log)" = 2 && \
+	  grep -q '^UNPROVED prs_pack g_row\[0\]\.offset against input_offset: induction step' $(COPIES_FAULT)/pack.log && \
+	  grep -q '^UNPROVED prs_pack g_row\[1\]\.offset against input_offset: induction step' $(COPIES_FAULT)/pack.log || \
+	  { echo "check-copies-selftest: the row copies that load without accept were not named"; exit 1; }
+	@test "$$(grep -c '^\(UNPROVED\|MISSING\)' $(COPIES_FAULT)/netlist.log)" = 1 && \
+	  grep -qx 'MISSING prs_unpack copy g_bank\[1\]\.queue_out_copy\[2\] in netlist.v' $(COPIES_FAULT)/netlist.log || \
+	  { echo "check-copies-selftest: the missing flop of g_bank[1].queue_out_copy[2] was not named"; exit 1; }
+	@echo "check-copies-selftest: both faulty copies and the missing copy flop were found"

@@ -60,7 +60,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs `signoff run signoff/basilisk_prs.toml --only lock,design,bench,mutants,coverage` beside the flow through placement with its constraint, macro and supply checks, then `signoff run --early` on the placed database and the floorplan and scan check with its self-test. `.ci/run` links `build/` to an empty folder of its own under `/var/cache/basilisk/ci`, so CI builds every stage from nothing. On a clean clone of `e02a76e` with an empty HOME it took 21 min 48 s: synthesis 202 s, floorplan 161 s and placement 707 s, while the function groups ran beside them (design 7 s, bench 50 s, coverage 57 s, mutants 209 s), then the early sign-off and the floorplan check with its self-test. An earlier run on `1ba6a9b`, beside the rebuild's global route, took 26 min 48 s. CI stays over its 20-minute aim, because the flow to placement alone takes about 18 minutes, most of it in timing-driven global placement (8 of placement's 12 to 13 minutes at the flow's 4 threads).
 
-Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`, `cts` (clock tree, with its figures at SS and TT in the logs `4_2_clock_slow` and `4_2_clock_typical`), `grt` (global routing), `route` (detailed routing: two full passes and stepped repair passes in one session), `eco` (one stage on the routed database: extraction, the edit session at SS, TT and FF, and the router's steps), `final`, `views` (hand-off views), `signoff` (every stage to GDS, the sign-off command and the project's own checks), `model` (Murphi models), `vectors` (bench vectors from the reference model), `check-cells`, `check-cells-netlist` (the approved-list check on any netlist), `unit-apb-regs` (the APB register unit bench), `checks`, `check-views` and `top-trial` (a top holding the abstract, outside CI and sign-off; see the integration note). `build/` is a link to a folder under `/var/cache`, made by hand; each stage reruns only when its inputs' content changes.
+Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`, `cts` (clock tree, with its figures at SS and TT in the logs `4_2_clock_slow` and `4_2_clock_typical`), `grt` (global routing), `route` (detailed routing: two full passes and stepped repair passes in one session), `eco` (one stage on the routed database: extraction, the edit session at SS, TT and FF, and the router's steps), `final`, `views` (hand-off views), `signoff` (every stage to GDS, the sign-off command and the project's own checks), `model` (Murphi models), `vectors` (bench vectors from the reference model), `check-cells`, `check-cells-netlist` (the approved-list check on any netlist), `unit-apb-regs` (the APB register unit bench), `checks`, `check-copies` (the select copies proved equal to their originals, and counted in the synthesized netlist), `check-views` and `top-trial` (a top holding the abstract, outside CI and sign-off; see the integration note). `build/` is a link to a folder under `/var/cache`, made by hand; each stage reruns only when its inputs' content changes.
 
 ## Contents
 
@@ -76,7 +76,6 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 - Clock tree, from the review of the specification's Clock tree section (design review rows 19 to 36): at the clock tree stage of r17, 28 clock pins read over 60 ps at SS (worst 64.6 ps; none over 60 at TT, worst 47.0 ps); the common share of data paths stays near a quarter (r15) and is not read in r17, where clock-gating checks fill the report's worst 300 paths; copying the gates put their enable nets over wide areas (the stage read -193.6 ps on gate test inputs and -166.4 ps on enables of `u_bank_arb` write registers before repair, -11.7 ps after); the stage inserts 5,682 hold buffers, nearly all on scan inputs of chains stitched before the tree; SRAM clock arrivals, FF figures and the macro inputs' hold need are not reported; the leaf limit counts sinks, not load.
 - Global route still closes setup to a margin of 0 on an early fit of the unit RC (`flow/estimate_rc.tcl`). Run r13 derives `flow/layer_rc.tcl`, a setup margin of 92 ps at SS and a slew margin of 38% (specification, section Timing budgets); they are not in the flow, and whether repair at global route can reach them is untried. Two global routes of one database differed by up to 461 ps at single endpoints in r13, for a cause not found.
 - The select registers are copied once per bank, not once per beat group, because each bank's multiplexer feeds two groups and a multiplexer per group cost 1,881 cells in a trial synthesis (Basilisk-PRS microarchitecture note, section Select copies). No placement region keeps a rotator's cells together; the unpacker's spread was not read on the rebuild.
-- The proof that the select copies change no behaviour and the count of copies in the synthesized netlist are not checks in the repository.
 - The hand-off views (run r16, on r12's database) have one timing model per corner with `pg_pin` groups, one SDC per mode, and an abstract that `check-views` proves free in the four M7 bands; a trial top routed 1,372 M7 wires through the bands with no violation (`make top-trial`). The models are off sign-off by up to +15.6 ps (optimistic) and -85.6 ps at the ports judged, the reset-masked ready outputs read up to 130.8 ps optimistic and are not judged, and the trial ran unmirrored only. The views of the rebuild are not written yet, and `doc/integration.rst` gives r12's band edges.
 - The bench does not reach the last 3.8 ns of the status loss window (69.1 ns; the latest loss its stimulus produces is 65.3 ns after the transfer).
 - CI takes about 22 minutes from an empty build folder (21 min 48 s on `e02a76e`, 26 min 48 s on `1ba6a9b` beside other runs), over its 20-minute aim; placement is the longest step, and it was not made faster.

@@ -75,7 +75,7 @@ floorplan: synth
 # The stock metrics take about five minutes a placement step at this size.
 # The placement check reports the slack instead.
 place: floorplan
-	$(call staged,place,$(RESULTS)/3_place.odb,flow/estimate_rc.tcl flow/scan_stitch.tcl flow/place_post.tcl flow/check_place.tcl, \
+	$(call staged,place,$(RESULTS)/3_place.odb,flow/layer_rc.tcl flow/scan_stitch.tcl flow/place_post.tcl flow/check_place.tcl, \
 	  PLACEMENT,floorplan, \
 	  $(ORFS) do-place SKIP_REPORT_METRICS=1 && \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_6_check)
@@ -114,7 +114,7 @@ route: grt
 # an edit it writes no database, and the router's database passes on.
 eco: route
 	$(call staged,eco,$(LOGS)/5_4_eco.log,flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl \
-	  flow/estimate_rc.tcl,CORNERS|ECO,route, \
+	  flow/layer_rc.tcl,CORNERS|ECO,route, \
 	  rm -f $(RESULTS)/5_4_eco_edit.odb; \
 	  [ -f $(RESULTS)/5_route_drt.odb ] || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb; \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \

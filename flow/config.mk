@@ -49,9 +49,13 @@ export MACRO_ROWS_HALO_Y = 2.0
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
-# Unit resistance and capacitance by layer for the estimates of placement,
-# the clock tree and global routing, fitted to OpenRCX (run r13).
-export LAYER_PARASITICS_FILE = $(FLOW_DIR)/estimate_rc.tcl
+# Unit capacitance by layer for the estimates of placement, the clock tree
+# and global routing, fitted to OpenRCX (run r13).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+# repair_design works to 320 ps less this share at placement and global
+# route: 38% catches every pin that the extraction of run r13 read over
+# the limit on nets of 17 to 128 loads, at SS and FF.
+export SLEW_MARGIN = 38
 export PLACE_DENSITY = 0.58
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
@@ -93,6 +97,10 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+# Setup margin in ps for the repairs at global route and ahead of the
+# router: the 99th percentile of estimate less extraction over the 1,000
+# worst endpoints at SS with the values of layer_rc.tcl (run r13).
+export GRT_SETUP_MARGIN = 92
 export OR_SEED = 7
 
 # DETAILED ROUTING

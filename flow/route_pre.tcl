@@ -7,7 +7,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

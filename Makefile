@@ -92,7 +92,9 @@ cts: place
 	  done)
 
 # Routing gets more threads than the other stages, pinned so that runs repeat.
-ROUTE_CORES := 10
+# Nothing else fits beside the router's 30 GB, and its memory does not grow
+# with the thread count (run r14).
+ROUTE_CORES := 14
 
 grt: cts
 	$(call staged,grt,$(RESULTS)/5_1_grt.odb,flow/grt_pre.tcl, \

@@ -131,12 +131,12 @@ The sections Clock tree, Floorplan and Power grid of the specification were chan
      - The leaf limit counts sinks. Twelve gate pins load a leaf with 25.6 fF, as much as a leaf of 8 gates and 16 registers.
      - costs margin
      - Bound leaves by load, a gate counting as 4.6 registers.
-     - open: the worst leaf read 56.7 ps at SS in r15
+     - open: the worst leaf read 56.7 ps at SS in r15, and the worst clock pin 61.4 ps at SS in r21 (22 pins over 60 ps)
    * - 22
      - Clock-pin slew is reported at SS and TT at the clock tree stage only, with placement parasitics, and 56.7 ps leaves 3.3 ps at SS before routing.
      - may block sign-off
      - Build to about 50 ps at SS on placement parasitics, and report every tree pin at every corner on the routed database.
-     - open: sign-off of the rebuild; TT read 43.8 ps in r15
+     - open: sign-off of the rebuild; TT read 43.8 ps in r15 and 44.4 ps in r21
    * - 23
      - The SRAM subtree's target was written as 80 ps ahead of the mean, and no SRAM arrival, slew or hold at FF is reported.
      - unclear
@@ -151,12 +151,12 @@ The sections Clock tree, Floorplan and Power grid of the specification were chan
      - The planned derate on the uncommon clock path was about 20 ps, where one third shared of 360 ps gives 24 ps, and r15's worst 37.8 ps is near r12's 40 ps.
      - costs margin
      - Planned figures corrected (330 to 425 ps, about 24 ps). A trunk clustered by unit, with a target for the common share.
-     - open: r15 median share 0.24
+     - open: median share 0.24 in r15 and 0.25 in r21, at SS
    * - 26
      - 9,163 hold buffers at the clock tree stage, nearly all on scan inputs of chains stitched before the tree.
      - costs area and routing
      - Restitch the chains after the tree in leaf order.
-     - open
+     - open (5,682 in r17, 6,055 in r21)
    * - 27
      - Copying a gate of 856 registers into 36 copies spreads one enable net over 157 um, with each copy clocked about 55 ps ahead of its registers.
      - costs margin

@@ -5,14 +5,14 @@ Run r22 ran the three sessions of the ECO stage (``flow/eco_extract.tcl``, ``flo
 
 Extraction took 232 s at 2 threads. The edit session took 591 s at 4 threads and read SS, TT and FF on the one SPEF. Its wire estimate came to 1.04 of the extracted wire capacitance and 1.11 of the Elmore delay at the median, on 1,968 unchanged nets. The session's own figures:
 
-=================================== ===================================== =====================================
-item                                before                                after (estimates on new nets)
-=================================== ===================================== =====================================
-setup at SS                         +6.80 ps, 5 endpoints under 10 ps     +16.19 ps, none under 10 ps
-hold at FF                          +5.20 ps, 10 endpoints under 10 ps   +10.00 ps, none under 10 ps
-clock-pin slew at TT                66.08 ps, 17 pins over 50, 2 over 60 46.20 ps, none over 50
-slew and capacitance limits         none over                             none over
-=================================== ===================================== =====================================
+==================================== ======================================== ================================
+item                                 before                                   after (estimates on new nets)
+==================================== ======================================== ================================
+setup at SS                          +6.80 ps, 5 endpoints under 10 ps        +16.19 ps, none under 10 ps
+hold at FF                           +5.20 ps, 10 endpoints under 10 ps       +10.00 ps, none under 10 ps
+clock-pin slew at TT                 66.08 ps, 17 pins over 50, 2 over 60     46.20 ps, none over 50
+slew and capacitance limits          none over                                none over
+==================================== ======================================== ================================
 
 It placed 8 slew repeaters, resized 3 leaf clock buffers and added 3 clock buffers, and strung 8 hold buffers: 22 new or resized instances and 40 nets to route again.
 

@@ -1,7 +1,7 @@
 r21: the fitted layer RC and the margins of run r13 in the flow
 ===============================================================
 
-Run r21 rebuilt r17's floorplan (same synthesis, same floorplan stamp) with the unit RC of ``flow/layer_rc.tcl`` for placement, the clock tree and global route, a slew margin of 38% for ``repair_design`` and a setup margin of 92 ps at global route, as run r13 derived them (specification, section Timing budgets). Placement and the clock tree stage ran at 4 threads and are the stages of ``837d6bb``. The global route of this record (r21a) ran with the platform's flat layer adjustment of 0.25, before the adjustments of run r20 went into ``flow/grt_pre.tcl``. Every figure is at SS unless given otherwise.
+Run r21 rebuilt r17's floorplan (same synthesis, same floorplan stamp) with the unit RC of ``flow/layer_rc.tcl`` for placement, the clock tree and global route, a slew margin of 38% for ``repair_design`` and a setup margin of 92 ps at global route, as run r13 derived them (specification, section Timing budgets). Placement and the clock tree stage ran at 4 threads and are the stages of ``837d6bb``. The first global route of this record (r21a) ran with the platform's flat layer adjustment of 0.25, before the adjustments of run r20 went into ``flow/grt_pre.tcl``, and the second (r21b) is the stage of the flow as it stands. Every figure is at SS unless given otherwise.
 
 Placement and clock tree
 ------------------------
@@ -47,10 +47,35 @@ The margin is reached at all but 64 endpoints and the area grew by 1.1%. The thr
 
 That net has two loads on a wire of about 300 um, the kind of long net of one or two loads that r13 found no slew margin can reach, because the estimate reads its slew far under the extraction. It is left to the repeaters of the ECO stage, as the specification plans. It was not found why the stage's repair left an 839 ps slew on a net that ``repair_design`` sees.
 
+Global route of the flow
+------------------------
+
+Run r21b is the global route of ``3835fb2`` (r20's layer adjustments with this RC and margin) on r21's clock-tree database, at 10 threads. It took 5,856 s (peak 3.2 GB): pin access 679 s, global route 894 s, ``repair_design`` 1,428 s (667 slew violations, 1,158 buffers on 641 nets), its incremental route 192 s and ``repair_timing`` 2,475 s. Setup repair started from -474.2 ps with 1,409 endpoints under the margin and ended at -184.4 ps with 68 (``RSZ-0062``), and hold repair inserted 1,283 buffers and ended at its 10 ps margin. The route has 1,182,503 um of wire and 1,081,853 vias, with no overflow (M2 51.7%, M3 48.3%, M4 45.3%, M5 28.4%, M6 35.3%, M7 13.7% of the derated capacities).
+
+The written database, timed again:
+
+=================================== ====================== ======================
+item                                r21a                   r21b
+=================================== ====================== ======================
+worst setup slack                   -64.18 ps              -112.21 ps
+setup TNS                           -130.04 ps             -378.36 ps
+endpoints under 0 / 37 / 92 ps      4 / 8 / 64             5 / 6 / 111
+worst hold slack at FF              +7.52 ps               +1.87 ps
+standard-cell area                  27,477 um2             27,448 um2
+=================================== ====================== ======================
+
+The five endpoints under 0 are again SRAM write-data pins behind one long net each. The worst::
+
+    u_tile_buf/wire26274/Y (BUFx24_ASAP7_75t_SL)    fanout 2, 73.8 fF, delay 35.6
+    u_tile_buf/_3621_/Y (AO32x2_ASAP7_75t_SL)       delay 531.3
+    u_tile_buf/u_color_1_2/u_ram/wd_in[126]         slack -112.2
+
+``repair_design`` had already put a repeater (``wire26274``) on that net, and its far load, the write-data multiplexer in front of the SRAM, still sees a wire of about 74 fF. The global router chooses layers for congestion, not for delay, so such a net can stay on M2 and M3, whose fitted resistance is two to four times that of M4 to M7. Hold at FF reads +1.87 ps after the last incremental route, against the repair's 10 ps.
+
 Not checked
 -----------
 
 - r21a was not routed, so the margin's effect after extraction, which r13 predicted, is not measured.
-- The global route of the flow as it now stands (r20's adjustments with this RC and margin) was started on r21's clock-tree database at 10 threads at the end of this round and is not recorded here.
+- r21b was not routed either. Whether its long nets to the SRAM write-data pins are on M2 and M3 was not read, and neither ``global_route -resistance_aware`` nor a layer rule for long nets was tried.
 - The stage's time at 4 threads (1 h 55 min) goes mostly into ``repair_timing`` at the margin. At 10 threads and on the new adjustments it is not yet measured, nor is the time that a smaller margin (37 ps at the 95th percentile) would save.
 - The common share at TT reads 0 at the median of the worst 300 paths, which the clock report does not explain yet.

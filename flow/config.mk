@@ -97,6 +97,10 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+# The global router picks layers for delay as well as congestion. Without it
+# long nets to the SRAM write-data pins stayed on M2 and M3 and a second
+# route of the same netlist read -290.7 ps, with it -7.2 ps (run r21).
+export ENABLE_RESISTANCE_AWARE = 1
 # Setup margin in ps for the repairs at global route and ahead of the
 # router: the 99th percentile of estimate less extraction over the 1,000
 # worst endpoints at SS with the values of layer_rc.tcl (run r13).

@@ -1133,7 +1133,7 @@ foreach net [dict values $unrouted] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 eco_log "[llength $changed] new or resized instances, [dict size $unrouted] nets to route again"
 
 # New cells moved, so their nets are estimated again.

@@ -9,7 +9,7 @@ report_tns
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 estimate_parasitics -global_routing
 
 # HOLD LEFT AT GLOBAL ROUTE
@@ -50,7 +50,7 @@ foreach endpoint $endpoints {
 }
 puts "route_pre: $index hold buffers inserted"
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -resistance_aware
 
 estimate_parasitics -global_routing
 report_worst_slack -min

@@ -72,10 +72,26 @@ The five endpoints under 0 are again SRAM write-data pins behind one long net ea
 
 ``repair_design`` had already put a repeater (``wire26274``) on that net, and its far load, the write-data multiplexer in front of the SRAM, still sees a wire of about 74 fF. The global router chooses layers for congestion, not for delay, so such a net can stay on M2 and M3, whose fitted resistance is two to four times that of M4 to M7. Hold at FF reads +1.87 ps after the last incremental route, against the repair's 10 ps.
 
+Resistance-aware global route
+-----------------------------
+
+Run r21c routed r21b's written netlist globally again in two sessions at 2 threads, with the hook of the grt stage and without any repair, and timed each route with its estimate. One called ``global_route`` as the stage does, the other added ``-resistance_aware``, with which the router weighs the layers' resistance against congestion when it assigns a net's layers:
+
+=================================== ====================== ======================
+item                                as the stage           ``-resistance_aware``
+=================================== ====================== ======================
+worst setup slack                   -290.67 ps             -7.22 ps
+setup TNS                           -2,799.68 ps           -15.08 ps
+endpoints under 0 / 37 / 92 ps      58 / 266 / 564         3 / 36 / 260
+worst hold slack at FF              -187.62 ps             -4.87 ps
+=================================== ====================== ======================
+
+The plain second route of the same netlist read 178 ps worse than the stage's own final route, as the two routes of r13 did, so the estimate at global route depends on which layers the long nets happen to get. With the resistance weighed, one route of the repaired netlist came within 7.22 ps of met setup without any repair. The flow now sets ``ENABLE_RESISTANCE_AWARE`` for the stage, and the incremental routes of ``flow/route_pre.tcl`` and the ECO stage pass the same option.
+
 Not checked
 -----------
 
 - r21a was not routed, so the margin's effect after extraction, which r13 predicted, is not measured.
-- r21b was not routed either. Whether its long nets to the SRAM write-data pins are on M2 and M3 was not read, and neither ``global_route -resistance_aware`` nor a layer rule for long nets was tried.
+- r21b was not routed either. Whether its long nets to the SRAM write-data pins are on M2 and M3 was not read, and the stage has not been run with ``-resistance_aware``, so its repair, time and the routed result with it are unmeasured.
 - The stage's time at 4 threads (1 h 55 min) goes mostly into ``repair_timing`` at the margin. At 10 threads and on the new adjustments it is not yet measured, nor is the time that a smaller margin (37 ps at the 95th percentile) would save.
 - The common share at TT reads 0 at the median of the worst 300 paths, which the clock report does not explain yet.

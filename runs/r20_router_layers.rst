@@ -25,7 +25,7 @@ EOL            0     2,601  0     678   0     461   0     45    0     4     0   
 CutSpcTbl      0     0      0     0     659   0     283   0     189   0     33    0
 ============== ===== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
-M2 and M3 hold 75% of the violations, and end-of-line keep-out on M2 alone a quarter. Against r07's pass 0 on r06's database (58 min, 48,548 violations at 10 threads) the first 10% was as fast (2 min 49 s against 3 min 27 s), so the set-up of a worker did not get slower with the new grid. The later batches, which route against their neighbours' wires and repair their own violations, took longer. The global route that the router followed filled M2 and M3 to 44.2% and 42.0% of their derated capacity, while M5 carried 22.3% and M7 11.3%. The platform derates every layer by the same 0.25.
+M2 and M3 hold 80% of the violations, and end-of-line keep-out on M2 alone a quarter. Against r07's pass 0 on r06's database (58 min, 48,548 violations at 10 threads) the first 10% was as fast (2 min 49 s against 3 min 27 s), so the set-up of a worker did not get slower with the new grid. The later batches, which route against their neighbours' wires and repair their own violations, took longer. The global route that the router followed filled M2 and M3 to 44.2% and 42.0% of their derated capacity, while M5 carried 22.3% and M7 11.3%. The platform derates every layer by the same 0.25.
 
 Layer adjustments
 -----------------
@@ -54,12 +54,25 @@ violations after the first batch    12,612            9,678
 memory at 30%                       21.6 GB           21.9 GB
 =================================== ================= =================
 
-The first batch had 23% fewer violations in 13% less time. The session was stopped there, to free the cores for the global route of run r21. The flow now sets A's values in ``flow/grt_pre.tcl``, from ``837d6bb``.
+The first batch had 23% fewer violations in 13% less time. That session was stopped there, to free the cores for the global route of run r21, and a second one (r20b) then ran the same steps to the end of pass 0, beside global routes of 2 to 4 threads:
+
+=================================== ================= =================
+end of pass 0                       r17's route       variant A (r20b)
+=================================== ================= =================
+elapsed                             1 h 46 min        1 h 31 min
+CPU                                 17 h 09 min       14 h 36 min
+peak memory                         31.5 GB           31.2 GB
+violations                          55,876            42,606
+on M2 and M3                        44,993            28,873
+M2 end-of-line keep-out             13,896            9,117
+=================================== ================= =================
+
+Pass 0 left 24% fewer violations in 15% less time, and the violations moved partly up to M4 and M5 (M4 8,181 against 6,477). The flow sets A's values in ``flow/grt_pre.tcl`` from ``837d6bb``.
 
 Not checked
 -----------
 
-- No pass of the router finished with variant A, so its pass 0 total, its passes 1 and later, and its peak memory are unmeasured. The figures of the first batch are from one session each, with the r21 trial beside both.
+- With variant A only pass 0 ran, so its passes 1 and later, the repair steps and the total route time are unmeasured. Each figure is from one session, with other runs beside.
 - The effect of A on timing (more wire and vias on M4 to M6, fewer on M2 and M3) was not read on its own. Run r21 reads it with the fitted RC.
 - Why the later batches of pass 0 took longer than r07's was not found. The new grid's single-cut stacks, the gate copies and the 5,682 hold buffers of r17 all differ from r07's database.
 - The variants without libraries routed the clock nets on every layer, so their demand figures are not comparable with the stage's own report, only with one another.

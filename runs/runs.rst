@@ -27,9 +27,10 @@ r16   r12's final database     views        not run   not run    not run  not ru
 r17   ``62b5ae0``              global route +0.48     0          +10.0    0          none    77,450      not read   ``r17_rebuild.rst``
 r19   ``3ddb9d7`` RTL          RTL proof    not run   not run    not run  not run    none    77,450      not read   ``verification.rst``
 r20   r17's global route       router       -0.56     -0.56      +10.0    0          55,876  77,450      not read   ``r20_router_layers.rst``
+r20b  r17's netlist, new GRT   router       not run   not run    not run  0          42,606  77,450      not read   ``r20_router_layers.rst``
 r21a  ``837d6bb``              global route -64.18    -130.04    +7.52    0          none    77,450      27,477     ``r21_fitted_rc.rst``
 r21b  ``3835fb2``              global route -112.21   -378.36    +1.87    0          none    77,450      27,448     ``r21_fitted_rc.rst``
 r22   r12's routed database    ECO stage    +16.19    0          +10.00   0          not run 78,077      not read   ``r22_eco_stage_routed.rst``
 ===== ======================== ============ ========= ========== ======== ========== ======= =========== ========== ==========================
 
-Cells are counted at synthesis. Hold is not judged before the clock tree. Slack after the clock tree is from placement parasitics with propagated clocks, at global route from global-route parasitics, hold at FF. r06's area is read after the tree. r07's slack is from the repair ahead of detailed routing, with global-route parasitics, and its DRC count is the router's own after its second pass. No DRC deck was run before r08. r08 and r08b are sign-off figures (setup at SS, hold at FF, the deck's DRC markers on its sampled windows, the placed cell area); r08 ran the stages of ``2f77762`` with no ECO round (``ECO_ROUNDS = 0``) and lost the router's patch wires in the ECO stage; r08b kept them. r09 ran one ECO round on r08's routed database with the stages of ``7526bf8``; r10 ran a second round on r09's routed database with the ``eco2`` stage of ``32ef1ed``. r13a synthesized the RTL of the closing review and ran the function groups of the sign-off (bench, mutants, coverage). r14 ran the router's first pass on r06's global-route database, at 4 threads, and its DRC figure is the count after a quarter of that pass with the rail ties taken out. r15 placed r12's netlist on the floorplan with macro gaps and built the clock tree of the rebuild on it; its area is read after the tree (standard cells without taps). r17 is the rebuild from synthesis, run to global route in this round; its hold figure is the repair's margin, reached at every corner that the stage loads. r19 ran ``check-copies`` on the RTL of ``3ddb9d7`` and r17's synthesized netlist. r20's slack is that of the hook ahead of the router, and its DRC figure is the router's own count after its first pass; the run was stopped in the second. r21a placed and built the clock tree with the stages of ``837d6bb`` and ran global route with the platform's layer adjustments. r21b is the global route of ``3835fb2`` on r21a's clock tree, and r21c two further global routes of r21b's netlist without repair, whose figures are in the record only. r22's figures are the ECO edit session's own, on estimated wires for the new nets; its router was stopped.
+Cells are counted at synthesis. Hold is not judged before the clock tree. Slack after the clock tree is from placement parasitics with propagated clocks, at global route from global-route parasitics, hold at FF. r06's area is read after the tree. r07's slack is from the repair ahead of detailed routing, with global-route parasitics, and its DRC count is the router's own after its second pass. No DRC deck was run before r08. r08 and r08b are sign-off figures (setup at SS, hold at FF, the deck's DRC markers on its sampled windows, the placed cell area); r08 ran the stages of ``2f77762`` with no ECO round (``ECO_ROUNDS = 0``) and lost the router's patch wires in the ECO stage; r08b kept them. r09 ran one ECO round on r08's routed database with the stages of ``7526bf8``; r10 ran a second round on r09's routed database with the ``eco2`` stage of ``32ef1ed``. r13a synthesized the RTL of the closing review and ran the function groups of the sign-off (bench, mutants, coverage). r14 ran the router's first pass on r06's global-route database, at 4 threads, and its DRC figure is the count after a quarter of that pass with the rail ties taken out. r15 placed r12's netlist on the floorplan with macro gaps and built the clock tree of the rebuild on it; its area is read after the tree (standard cells without taps). r17 is the rebuild from synthesis, run to global route in this round; its hold figure is the repair's margin, reached at every corner that the stage loads. r19 ran ``check-copies`` on the RTL of ``3ddb9d7`` and r17's synthesized netlist. r20's slack is that of the hook ahead of the router, and its DRC figure is the router's own count after its first pass; the run was stopped in the second. r20b routed r17's netlist globally again with the new layer adjustments and ran the router's first pass only. r21a placed and built the clock tree with the stages of ``837d6bb`` and ran global route with the platform's layer adjustments. r21b is the global route of ``3835fb2`` on r21a's clock tree, and r21c two further global routes of r21b's netlist without repair, whose figures are in the record only. r22's figures are the ECO edit session's own, on estimated wires for the new nets; its router was stopped.

@@ -72,7 +72,7 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 
 ## Open items
 
-- No build of the closing flow has been routed, finished or signed off, and `make signoff` from an empty build folder has not been timed against its six-hour aim. The router's first pass on r17's global route took 1 h 46 min at 10 threads, peaked at 31.5 GB and left 55,876 violations, 75% of them on M2 and M3; the first 10% of its second pass took 14 min, and the run was stopped (run r20). With the new layer adjustments the first batch of workers left 23% fewer violations in 13% less time; no pass has finished with them. By the stage times measured so far a from-empty run would take well over six hours. The ECO stage's edit session on r12's routed database met its margins (setup +16.19 ps, hold +10.00 ps, clock pins 46.2 ps at TT on estimated new wires), and its router step reached 31.4 GB at a fifth of its first batch, so it needs the machine to itself and its time is still unmeasured (run r22).
+- No build of the closing flow has been routed, finished or signed off, and `make signoff` from an empty build folder has not been timed against its six-hour aim. The router's first pass on r17's global route took 1 h 46 min at 10 threads, peaked at 31.5 GB and left 55,876 violations, 80% of them on M2 and M3; the first 10% of its second pass took 14 min, and the run was stopped (run r20). With the new layer adjustments pass 0 left 42,606 violations in 1 h 31 min (run r20b); no later pass has run with them. By the stage times measured so far a from-empty run would take well over six hours. The ECO stage's edit session on r12's routed database met its margins (setup +16.19 ps, hold +10.00 ps, clock pins 46.2 ps at TT on estimated new wires), and its router step reached 31.4 GB at a fifth of its first batch, so it needs the machine to itself and its time is still unmeasured (run r22).
 - Clock tree, from the review of the specification's Clock tree section (design review rows 19 to 36): at the clock tree stage of r17, 28 clock pins read over 60 ps at SS (worst 64.6 ps; none over 60 at TT, worst 47.0 ps); the common share of data paths stays near a quarter (r15) and is not read in r17, where clock-gating checks fill the report's worst 300 paths; copying the gates put their enable nets over wide areas (the stage read -193.6 ps on gate test inputs and -166.4 ps on enables of `u_bank_arb` write registers before repair, -11.7 ps after); the stage inserts 5,682 hold buffers, nearly all on scan inputs of chains stitched before the tree; SRAM clock arrivals, FF figures and the macro inputs' hold need are not reported; the leaf limit counts sinks, not load.
 - The flow reads the fitted unit RC of run r13 (`flow/layer_rc.tcl`) with a setup margin of 92 ps at global route and a slew margin of 38%, and global route moves wire from M2 and M3 to M4 to M6 (run r20). The global route stage of the flow took 1 h 38 min at 10 threads and left 111 endpoints under the margin, 5 of them under 0, all SRAM write-data pins behind one long net each (worst -112.2 ps), and hold at +1.87 ps (run r21b; with the platform's layer adjustments, -64.2 ps in r21a). A second global route of the same netlist read -290.7 ps, and one with `-resistance_aware` -7.2 ps before any repair (run r21c), so the flow now routes resistance-aware; the stage has not been run so. No build of this flow has been routed. Two global routes of one database differed by up to 461 ps at single endpoints in r13, for a cause not found.
 - The select registers are copied once per bank, not once per beat group, because each bank's multiplexer feeds two groups and a multiplexer per group cost 1,881 cells in a trial synthesis (Basilisk-PRS microarchitecture note, section Select copies). No placement region keeps a rotator's cells together; the unpacker's spread was not read on the rebuild.

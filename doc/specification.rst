@@ -207,7 +207,7 @@ Timing budgets
 
 At the slow corner the blend read cycle has 937.5 ps, less 30 ps of uncertainty and about 20 ps of setup. The macro takes 240 ps after its 10% derate, the two selects and the write-register bypass about 90 ps and the 200 um wire about 100 ps, which leaves about 450 ps. Ports keep 937.5 ps less the outside delay: 562.5 ps for ``bp_*``, 517.5 ps for ``tl_*`` and 467.5 ps for ``m_axi_*``. Every interface is registered at its edge. The AXI ready inputs only select whether an output register loads its next entry. The rotators, the delta checks and the class decision are pipelined until placed slack at the slow corner, with scan flops, clock gates, OCV and uncertainty in, is within 5% of the period.
 
-Placement and global route time the block on estimated wires and the routed block on OpenRCX extraction. Run r13 fitted the unit values of the estimates to the extraction of r12's routed netlist: layer capacitance fitted to the routed wires, layer and via resistance kept at the platform's values, which the global-route estimate needs for its Elmore delays, and placement wires at a fitted value per micron of Steiner length (``flow/layer_rc.tcl``). The estimate still differs from extraction endpoint by endpoint, mostly through the clock, so setup at global route is to be closed with a margin, the 99th percentile of the estimated less the extracted slack over the 1,000 worst endpoints at SS, 92 ps in r13 (37 ps at the 95th percentile). The same rule gives 73 ps for hold at FF, which would put repair on 87% of the hold endpoints, so hold is closed to 10 ps at global route and finished on extracted parasitics after routing. ``repair_design`` is to work with a slew margin of 38%, the smallest at which the global-route estimate sees every pin over 320 ps on nets of 17 to 128 loads. Long nets of one or two loads are left to the repeaters of the ECO stage, because their estimate can read under a fifth of the extracted slew. The flow uses these values and margins from ``837d6bb``. In run r21 repair at global route reached the 92 ps margin at all but 64 endpoints for 1.1% more cell area, and its worst endpoint (-64.2 ps) was such a long net.
+Placement and global route time the block on estimated wires and the routed block on OpenRCX extraction. Run r13 fitted the unit values of the estimates to the extraction of r12's routed netlist: layer capacitance fitted to the routed wires, layer and via resistance kept at the platform's values, which the global-route estimate needs for its Elmore delays, and placement wires at a fitted value per micron of Steiner length (``flow/layer_rc.tcl``). The estimate still differs from extraction endpoint by endpoint, mostly through the clock, so setup at global route is to be closed with a margin, the 99th percentile of the estimated less the extracted slack over the 1,000 worst endpoints at SS, 92 ps in r13 (37 ps at the 95th percentile). The same rule gives 73 ps for hold at FF, which would put repair on 87% of the hold endpoints, so hold is closed to 10 ps at global route and finished on extracted parasitics after routing. ``repair_design`` is to work with a slew margin of 38%, the smallest at which the global-route estimate sees every pin over 320 ps on nets of 17 to 128 loads. Long nets of one or two loads are left to the repeaters of the ECO stage, because their estimate can read under a fifth of the extracted slew. The flow uses these values and margins from ``837d6bb``. In run r21 repair at global route reached the 92 ps margin at all but 64 endpoints for 1.1% more cell area, and its worst endpoint (-64.2 ps) was such a long net. Global route weighs layer resistance from ``8f8df17``, and with it the repair of run r23 started from -3.3 ps and reached the margin at every endpoint (+91.4 ps on the written database).
 
 Throughput
 ----------

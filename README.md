@@ -17,7 +17,7 @@ The block is **not signed off**. The last full sign-off is run r12 (`93495fb`), 
 - Placement, the clock tree and global routing estimate with unit RC fitted to OpenRCX on r12's routed nets (run r13).
 - One ECO stage on the routed database replaces the four rounds (run r18, edit session only).
 
-Run r17 is the rebuild. In this round it ran from synthesis to global route (`runs/r17_rebuild.rst`): 77,450 cells, 1,319 clock-gate copies, clock-pin slew at the clock tree stage 47.0 ps at TT (64.6 ps at SS, 28 pins over 60), skew over the clk registers 58.7 ps at SS, and a global route without overflow that closed setup to +0.48 ps at SS and hold to its 10 ps margin in 48 minutes. Detailed routing, the ECO stage, the finishing steps and the sign-off of the rebuild are still to run.
+The rebuild is r17's synthesis and floorplan (`runs/r17_rebuild.rst`, 77,450 cells, 1,319 clock-gate copies), placed and given its clock tree with the fitted RC in run r21 (clock-pin slew 44.4 ps at TT, 61.4 ps at SS with 22 pins over 60, skew over the clk registers 58.8 ps at SS) and routed in run r23 (`runs/r23_rebuild_route.rst`): global route without overflow with setup at +91.44 ps and hold at +9.40 ps on its estimate, and the router's two passes and six repair steps ending at 0 violations in 4 h 34 min. The ECO stage, the finishing steps and the sign-off of the rebuild are still to run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -72,9 +72,9 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 
 ## Open items
 
-- No build of the closing flow has been routed, finished or signed off, and `make signoff` from an empty build folder has not been timed against its six-hour aim. The router's first pass on r17's global route took 1 h 46 min at 10 threads, peaked at 31.5 GB and left 55,876 violations, 80% of them on M2 and M3; the first 10% of its second pass took 14 min, and the run was stopped (run r20). With the new layer adjustments pass 0 left 42,606 violations in 1 h 31 min (run r20b); no later pass has run with them. By the stage times measured so far a from-empty run would take well over six hours. The ECO stage's edit session on r12's routed database met its margins (setup +16.19 ps, hold +10.00 ps, clock pins 46.2 ps at TT on estimated new wires), and its router step reached 31.4 GB at a fifth of its first batch, so it needs the machine to itself and its time is still unmeasured (run r22).
+- The rebuild is routed but not yet through the ECO stage, finishing or sign-off (run r23, stages of `54d71e2` on r21's clock tree, 14 threads). The router's pass 0 took 1 h 16 min and left 39,385 violations, pass 1 1 h 50 min and 5,439, and six repair steps brought it to 0 violations in 1 h 17 min, with no antenna violation; the stage took 4 h 34 min and peaked at 36.5 GB. By these stage times a from-empty `make signoff` would take over six hours (synthesis to global route about 1 h 45 min, routing 4 h 34 min, before the ECO stage, finishing and sign-off), and it has not been run. The ECO stage's edit session on r12's routed database met its margins (setup +16.19 ps, hold +10.00 ps, clock pins 46.2 ps at TT on estimated new wires), and its router step reached 31.4 GB at a fifth of its first batch, so it needs the machine to itself and its time is still unmeasured (run r22).
 - Clock tree, from the review of the specification's Clock tree section (design review rows 19 to 36): at the clock tree stage of r17, 28 clock pins read over 60 ps at SS (worst 64.6 ps; none over 60 at TT, worst 47.0 ps); the common share of data paths stays near a quarter (r15) and is not read in r17, where clock-gating checks fill the report's worst 300 paths; copying the gates put their enable nets over wide areas (the stage read -193.6 ps on gate test inputs and -166.4 ps on enables of `u_bank_arb` write registers before repair, -11.7 ps after); the stage inserts 5,682 hold buffers, nearly all on scan inputs of chains stitched before the tree; SRAM clock arrivals, FF figures and the macro inputs' hold need are not reported; the leaf limit counts sinks, not load.
-- The flow reads the fitted unit RC of run r13 (`flow/layer_rc.tcl`) with a setup margin of 92 ps at global route and a slew margin of 38%, and global route moves wire from M2 and M3 to M4 to M6 (run r20). The global route stage of the flow took 1 h 38 min at 10 threads and left 111 endpoints under the margin, 5 of them under 0, all SRAM write-data pins behind one long net each (worst -112.2 ps), and hold at +1.87 ps (run r21b; with the platform's layer adjustments, -64.2 ps in r21a). A second global route of the same netlist read -290.7 ps, and one with `-resistance_aware` -7.2 ps before any repair (run r21c), so the flow now routes resistance-aware; the stage has not been run so. No build of this flow has been routed. Two global routes of one database differed by up to 461 ps at single endpoints in r13, for a cause not found.
+- The flow reads the fitted unit RC of run r13 (`flow/layer_rc.tcl`) with a setup margin of 92 ps at global route and a slew margin of 38%, global route moves wire from M2 and M3 to M4 to M6 (run r20) and weighs layer resistance (run r21c). The global route stage then took 59 min at 14 threads, its setup repair started from -3.3 ps and reached the margin at every endpoint (+91.44 ps written, hold +9.40 ps at FF), where r21b without the resistance ended at -112.2 ps (run r23). How much of the margin is left after extraction is not yet measured. Two global routes of one database differed by up to 461 ps at single endpoints in r13, for a cause not found.
 - The select registers are copied once per bank, not once per beat group, because each bank's multiplexer feeds two groups and a multiplexer per group cost 1,881 cells in a trial synthesis (Basilisk-PRS microarchitecture note, section Select copies). No placement region keeps a rotator's cells together; the unpacker's spread was not read on the rebuild.
 - The hand-off views (run r16, on r12's database) have one timing model per corner with `pg_pin` groups, one SDC per mode, and an abstract that `check-views` proves free in the four M7 bands; a trial top routed 1,372 M7 wires through the bands with no violation (`make top-trial`). The models are off sign-off by up to +15.6 ps (optimistic) and -85.6 ps at the ports judged, the reset-masked ready outputs read up to 130.8 ps optimistic and are not judged, and the trial ran unmirrored only. The views of the rebuild are not written yet, and `doc/integration.rst` gives r12's band edges.
 - The bench does not reach the last 3.8 ns of the status loss window (69.1 ns; the latest loss its stimulus produces is 65.3 ns after the transfer).

@@ -100,10 +100,29 @@ The route has 946,045 um of wire and 1,214,639 vias. The stage took 16,411 s (4 
 
 By the stage times of r17, r21 and r23, synthesis to the end of routing takes about 22,300 s (6 h 12 min) at the pinned thread counts, before the ECO stage, the finishing steps and the sign-off, so a from-empty ``make signoff`` does not fit in six hours with this flow.
 
+
+First extraction of the routed database
+---------------------------------------
+
+The extraction and edit sessions of the ECO stage then ran by hand on the router's database, without the stage's router session and without a stamp, so that ``make eco`` runs the whole stage again. Extraction and edits took about 9 minutes together (edit session 390 s at 4 threads). The edit session's own figures on the extracted parasitics, before and after its edits (new nets on estimated wires):
+
+=========== ========================================== ==========================================
+corner      before                                     after
+=========== ========================================== ==========================================
+SS          setup +54.20 ps, hold +20.09 ps,           setup +36.40 ps, hold +23.69 ps,
+            45 pins over the slew margin               none over
+TT          setup +190.99 ps, hold +11.73 ps,          setup +190.99 ps, hold +14.82 ps,
+            clock sinks up to 51.30 ps (none over 60)  clock sinks up to 49.73 ps
+FF          setup +238.61 ps, hold +1.97 ps            setup +238.61 ps, hold +10.00 ps
+            (451 endpoints under 10 ps)
+=========== ========================================== ==========================================
+
+No endpoint was under 0 at any corner before the edits, and no clock pin over 60 ps at TT. The session placed 3 repeaters on nets of 62 to 93 loads, upsized one leaf clock buffer and strung 465 BUFx2 hold buffers: 469 new or resized instances and 932 nets to route again. Its wire estimate read 1.10 of the extracted wire capacitance and 1.28 of the Elmore delay at the median on 2,030 unchanged nets. Why setup at SS fell from +54.20 to +36.40 ps after the edits was not read. The router session of the stage has not run, so nothing of this is routed.
+
 Not checked
 -----------
 
-- The routed database has not been extracted or timed. The ECO stage, the finishing steps and the sign-off of this route are the next runs.
+- The routed database was extracted and timed only by the ECO stage's own sessions. The stage's router, the finishing steps and the sign-off are the next runs; the edited database that the hand run wrote is replaced when ``make eco`` runs.
 - The router's violations were read from its own counts only. Their places after pass 0 were not set against the congestion map, because the router writes its markers only at the end of the session.
 - Whether the repair steps converge from pass 0 without pass 1 was not tried. Pass 1 took 1 h 50 min and removed 86% of pass 0's violations; the first repair step removed 96% of what was left in 57 min.
 - Each figure is from one session. The stage ran alone on the machine apart from one timing session of one thread for the worst endpoints.

@@ -264,9 +264,9 @@ Configuration and status crossing
 
 The core side keeps a copy of ``CTRL``, ``BASE_LO``, ``BASE_HI`` and ``AXI_ATTR``. The APB side sends the whole set again and again by a four-phase request and acknowledge handshake, so a write reaches the core side within 12 ``pclk`` cycles after its access phase, and after any reset of either side. A command takes ``BASE`` and ``AXI_ATTR`` when it starts and keeps them to its end. Clearing ``ENABLE`` stops acceptance of new commands, and commands already accepted are finished. ``STATUS``, ``ERR_TILE`` and ``DONE_COUNT`` come back by the same kind of handshake and lag the core by up to 12 ``pclk`` cycles. No error event is lost in the crossing.
 
-A core reset discards the count of responses that is still on its way to the APB side. A response transferred outside an APB reset is always counted when ``rst_n`` is asserted at least 7 ``pclk`` cycles less one ``clk`` cycle (69.1 ns at the specified clocks) after the ``clk`` edge of its transfer on the tiler link. A response transferred later than that, or while the core reset is applied, may be missing from ``DONE_COUNT``.
+A core reset discards the count of responses that is still on its way to the APB side. A response transferred outside an APB reset is always counted when ``rst_n`` is asserted at least the loss window after the ``clk`` edge of its transfer on the tiler link. The window is the largest whole number of ``clk`` cycles that is shorter than 7 ``pclk`` cycles less one ``clk`` cycle, 73 ``clk`` cycles (68.44 ns) at the specified clocks. A response transferred later than that, or while the core reset is applied, may be missing from ``DONE_COUNT``.
 
-The window is the longest time that a response can wait before the first synchronizer stage on the ``pclk`` side samples the request that carries it, less the time that ``rst_n`` needs to reach the core flip-flops. The longest wait comes when the response is counted at the edge where the first request after a core reset leaves without it. That request follows 32 ``clk`` cycles of settling and can rise at any phase of ``pclk``. A change of level takes two synchronizer stages and one more edge to be acted on. Each ``clk`` side phase takes at most three ``clk`` cycles, less than one ``pclk`` cycle, so the ``pclk`` side samples its result at the next ``pclk`` edge. ``rst_n`` is sampled at the first ``clk`` edge after its assertion and clears the core flip-flops at the third, more than two ``clk`` cycles later.
+The window is the longest time that a response can wait before the first synchronizer stage on the ``pclk`` side samples the request that carries it, less the time that ``rst_n`` needs to reach the core flip-flops. The longest wait comes when the response is counted at the edge where the first request after a core reset leaves without it. That request follows 32 ``clk`` cycles of settling and can rise at any phase of ``pclk``. A change of level takes two synchronizer stages and one more edge to be acted on. Each ``clk`` side phase takes at most three ``clk`` cycles, less than one ``pclk`` cycle, so the ``pclk`` side samples its result at the next ``pclk`` edge. ``rst_n`` is sampled at the first ``clk`` edge after its assertion and clears the core flip-flops at the third, more than two ``clk`` cycles later. Because ``rst_n`` acts only on ``clk`` edges, the window is rounded down to whole ``clk`` cycles.
 
 ============================================================= ===== ======
 step                                                          clk   pclk
@@ -281,7 +281,7 @@ next request sent on the ``clk`` side, rise sampled                 1
 window                                                        -1    7
 ============================================================= ===== ======
 
-In steady running every request leaves two to three ``clk`` cycles after a ``pclk`` edge, so the window is 7 ``pclk`` cycles less 3 ``clk`` cycles. Once the first stage has sampled the request, the transfer completes even if the core reset clears the request, because the held copy has no reset and the next request waits 32 ``clk`` cycles after a core reset.
+In steady running every request leaves two to three ``clk`` cycles after a ``pclk`` edge, so the window is the whole ``clk`` cycles under 7 ``pclk`` cycles less 3 ``clk`` cycles, 71 ``clk`` cycles (66.56 ns) at the specified clocks. Once the first stage has sampled the request, the transfer completes even if the core reset clears the request, because the held copy has no reset and the next request waits 32 ``clk`` cycles after a core reset.
 
 Resets
 ------

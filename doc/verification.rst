@@ -28,7 +28,7 @@ The scoreboard follows the block through its ports:
 - **Arbiter state.** Write registers, mask lines, their dirty state and line order are modelled exactly from reset. Where the interface leaves a detail open the bench keeps a lower and an upper bound instead: two lines allocated by one request, an eviction of a line that the same request uses, a hand-over (lines invalidated), or a dirty line that may have been written back in a free cycle. A quad not used since the reset always misses, and after enough free cycles no line is dirty, so the bounds stay tight.
 - **AXI.** Each write burst is matched to the spill of its slot, each read burst to the refill of its slot. Burst lengths, 128-byte and 512-byte boundaries, burst order, header last, ``AxCACHE`` and ``AxPROT``, every W beat and strobe against the slot image, and every R beat against the record that the refill must return are checked. The ordering rules on one tile are checked at each address: no read of a slot before every B of an older spill of the tile, no write before the last read beat of an older refill, no write before the last B of an older spill. After a refill's first error beat no read address may be presented. An ``ARVALID`` that rises at the edge of the error beat is allowed, because the block cannot have seen the error when it set it and may not withdraw it.
 - **Configuration.** Every value the APB registers have held is kept with the time its write completed. A command may use any value from the last one that has surely crossed (12 ``pclk`` cycles and two ``clk`` cycles) to the newest, and must keep the one it took for every burst.
-- **Status.** After the crossing time ``STATUS``, ``ERROR``, ``ERR_TILE`` and ``DONE_COUNT`` must equal the bench's values. Polled reads are also checked while events cross: ``ERR_TILE`` must hold the op and tile of one error response (or its reset value), never the tile of one and the op of another, and ``DONE_COUNT`` must lie between the responses sent a crossing time and two ``pclk`` cycles before the read and those sent by its end. The count starts at the last ``presetn``. A response sent within that window before ``presetn``, or while it is applied, may or may not be counted, so it only widens the bound. The same holds for a response sent less than the loss window of the interface note (7 ``pclk`` cycles less one ``clk`` cycle after its transfer) before ``rst_n`` falls, or while ``rst_n`` is low, because the core reset may discard its count. A read with no response in flight settles the count, so a counted optional response cannot hide a later loss. Every response after the release of ``rst_n`` must be counted.
+- **Status.** After the crossing time ``STATUS``, ``ERROR``, ``ERR_TILE`` and ``DONE_COUNT`` must equal the bench's values. Polled reads are also checked while events cross: ``ERR_TILE`` must hold the op and tile of one error response (or its reset value), never the tile of one and the op of another, and ``DONE_COUNT`` must lie between the responses sent a crossing time and two ``pclk`` cycles before the read and those sent by its end. The count starts at the last ``presetn``. A response sent within that window before ``presetn``, or while it is applied, may or may not be counted, so it only widens the bound. The same holds for a response sent less than the loss window of the interface note (73 ``clk`` cycles after its transfer at the specified clocks) before ``rst_n`` falls, or while ``rst_n`` is low, because the core reset may discard its count. A read with no response in flight settles the count, so a counted optional response cannot hide a later loss. Every response after the release of ``rst_n`` must be counted.
 - **Resets.** From the third edge of a reset to the third edge after it, every ready and valid of the domain must be low. At the third edge of ``rst_n`` the bench drops its commands, reads and AXI bursts, frees both buffers and marks the slots of unfinished spills as unknown.
 - **Commands.** Responses come in acceptance order with the expected op, tile, buffer, status and beats. No command is accepted while ``ENABLE`` is surely 0 at the core side, no fifth command while four are running, no fifth ``SPILL`` while four are in flight.
 
@@ -187,8 +187,11 @@ target              fails on                                       planted fault
                                                                                                                spacing (1,757 shapes)
 ``fourstate-sim``   a control output unknown after a reset, or a   no reset on ``m_axi_awvalid``               pass at ``65da2f6``, in r12 and
                     payload unknown while its valid is high                                                    on the RTL of r13a
-``unit-apb-regs``   ``DONE_COUNT`` not wrapping to 0 after 65,535  a 17-bit ``done_count``                     pass on the RTL of
-                    (the APB register unit bench)                                                              ``3ddb9d7``
+``unit-apb-regs``   ``DONE_COUNT`` not wrapping to 0 after 65,535  a 17-bit ``done_count``, the first request  pass on the RTL of
+                    (the APB register unit bench), a response      after a core reset one ``clk`` cycle early, ``3ddb9d7`` (run r25)
+                    lost later than the status loss window before  a window one ``clk`` cycle short
+                    ``rst_n`` falls, a latest loss more than one
+                    sweep step short of that window
 ``scan-shift-sim``  a chain that drops or corrupts a bit           a cut scan input, an open scan enable       16 of 16 chains on r12
 ``check-bands``     a block shape on M7 inside a reserved band     an M7 wire and a supply strap in bands      clean on r12
 ``check-clock``     port registers (of the ``bp_``, ``tl_``,       an unparsed report line, a register moved   pass on r12 (``scan_*``
@@ -216,4 +219,4 @@ Not covered
 
 - Scan chains, which have their own simulation.
 - An L2 that commits writes of one ID out of order, because the bench L2 keeps AXI order; the rule that keeps two spills of one tile apart is checked directly at each write address instead.
-- The last 3.8 ns of the status loss window. The latest loss that the bench's stimulus produces is 65.3 ns after the transfer, against a window of 69.1 ns, because the worst case needs a response within 31 cycles of the release of ``rst_n``, which only a reserved op can give.
+- The tail of the status loss window at the block's ports. The latest loss that the top-level bench produces is 65.3 ns after the transfer, against a window of 68.44 ns, because the worst case needs a response within 31 cycles of the release of ``rst_n``, which only a reserved op can give. The APB register unit bench drives the response event itself and reaches the worst case. It releases ``rst_n`` at each of the 32 ``clk`` edges of three ``pclk`` cycles, sends one response that is counted at the edge where the first request then leaves, and asserts ``rst_n`` again 60 to 100 ``clk`` cycles after the transfer, in steps of a quarter cycle set an eighth of a cycle off the edges. In run r25 the latest loss was 68.32 ns after the transfer and every response from 68.55 ns on was counted, so the boundary lies within the one step around the window, as the bench requires. It places the response at that worst edge only, runs at the specified clock periods only, and models no metastability of ``rst_n``.

@@ -178,19 +178,21 @@ check-views-selftest:
 	python3 scripts/check_views.py --handoff build/handoff --work $(CHECKS_BUILD)/views --selftest $(VIEWS_FAULT)
 
 # APB REGISTER UNIT BENCH
-# Icarus runs tb/unit/prs_apb_regs_tb.sv on rtl/prs_apb_regs.sv and
-# rtl/prs_sync.sv. The bench ends with DONE_COUNT taken twice through its wrap.
+# Icarus runs tb/unit/prs_apb_regs_tb.sv on rtl/prs_apb_regs.sv, rtl/prs_sync.sv
+# and rtl/prs_reset_sync.sv. The bench sweeps the fall of rst_n after a response
+# across the status loss window and ends with DONE_COUNT taken twice through
+# its wrap.
 UNIT_APB_REGS := $(CHECKS_BUILD)/unit_apb_regs
-UNIT_APB_REGS_SOURCES := rtl/prs_apb_regs.sv rtl/prs_sync.sv
+UNIT_APB_REGS_SOURCES := rtl/prs_apb_regs.sv rtl/prs_sync.sv rtl/prs_reset_sync.sv
 
 .PHONY: unit-apb-regs unit-apb-regs-selftest
 
-# $(1) build folder, $(2) RTL files; the log is $(1)/bench.log
+# $(1) build folder, $(2) RTL files, $(3) plusargs; the log is $(1)/bench.log
 define run_unit_apb_regs
 	@mkdir -p $(1)
 	iverilog -g2012 -o $(1)/bench.vvp -s prs_apb_regs_tb tb/unit/prs_apb_regs_tb.sv $(2)
-	@status=0; timeout 600 vvp -n $(1)/bench.vvp > $(1)/bench.log 2>&1 || status=$$?; \
-	grep -E '^(ERROR|PASS|FAIL)' $(1)/bench.log || true; \
+	@status=0; timeout 600 vvp -n $(1)/bench.vvp $(3) > $(1)/bench.log 2>&1 || status=$$?; \
+	grep -E '^(ERROR|PASS|FAIL|status loss)' $(1)/bench.log || true; \
 	if [ $$status -ne 0 ]; then echo "unit-apb-regs: vvp exit status $$status"; fi; \
 	echo $$status > $(1)/status
 endef
@@ -200,19 +202,35 @@ unit-apb-regs:
 	@test "$$(cat $(UNIT_APB_REGS)/status)" = 0 && grep -qx 'PASS prs_apb_regs_tb' $(UNIT_APB_REGS)/bench.log && \
 	  ! grep -q '^ERROR' $(UNIT_APB_REGS)/bench.log || { echo "unit-apb-regs: failed"; exit 1; }
 
-# The planted copy of prs_apb_regs.sv counts DONE_COUNT in 17 bits, so the
-# count reads 0x10000 where it must wrap to 0.
+# Three planted faults, each caught by its own check. The copy of
+# prs_apb_regs.sv in wrap/ counts DONE_COUNT in 17 bits, so the count reads
+# 0x10000 where it must wrap to 0. The copy in settle/ sends the first request
+# after a core reset one clk cycle early, so the latest loss falls more than
+# one sweep step short of the window. The last run takes the RTL as it is with
+# a window one clk cycle short (67.5 ns), which the latest losses overrun.
 UNIT_APB_REGS_FAULT := $(CHECKS_BUILD)/unit_apb_regs_fault
 unit-apb-regs-selftest:
-	@mkdir -p $(UNIT_APB_REGS_FAULT)
-	sed 's/^  logic \[15:0\] done_count;$$/  logic [16:0] done_count;/' rtl/prs_apb_regs.sv > $(UNIT_APB_REGS_FAULT)/prs_apb_regs.sv
-	test "$$(diff rtl/prs_apb_regs.sv $(UNIT_APB_REGS_FAULT)/prs_apb_regs.sv | grep -c '^<')" = 1
-	$(call run_unit_apb_regs,$(UNIT_APB_REGS_FAULT)/run,$(UNIT_APB_REGS_FAULT)/prs_apb_regs.sv rtl/prs_sync.sv)
-	@test "$$(cat $(UNIT_APB_REGS_FAULT)/run/status)" = 0 || { echo "unit-apb-regs-selftest: the bench did not finish"; exit 1; }
-	@grep -q '^ERROR read 02c gave 00010000 error 0, expected 00000000 ' $(UNIT_APB_REGS_FAULT)/run/bench.log && \
-	  grep -q '^FAIL prs_apb_regs_tb' $(UNIT_APB_REGS_FAULT)/run/bench.log || \
+	@mkdir -p $(UNIT_APB_REGS_FAULT)/wrap $(UNIT_APB_REGS_FAULT)/settle
+	sed 's/^  logic \[15:0\] done_count;$$/  logic [16:0] done_count;/' rtl/prs_apb_regs.sv > $(UNIT_APB_REGS_FAULT)/wrap/prs_apb_regs.sv
+	test "$$(diff rtl/prs_apb_regs.sv $(UNIT_APB_REGS_FAULT)/wrap/prs_apb_regs.sv | grep -c '^<')" = 1
+	$(call run_unit_apb_regs,$(UNIT_APB_REGS_FAULT)/wrap/run,$(UNIT_APB_REGS_FAULT)/wrap/prs_apb_regs.sv rtl/prs_sync.sv rtl/prs_reset_sync.sv)
+	@test "$$(cat $(UNIT_APB_REGS_FAULT)/wrap/run/status)" = 0 || { echo "unit-apb-regs-selftest: the bench did not finish"; exit 1; }
+	@grep -q '^ERROR read 02c gave 00010000 error 0, expected 00000000 ' $(UNIT_APB_REGS_FAULT)/wrap/run/bench.log && \
+	  grep -q '^FAIL prs_apb_regs_tb' $(UNIT_APB_REGS_FAULT)/wrap/run/bench.log || \
 	  { echo "unit-apb-regs-selftest: the missing wrap was not reported"; exit 1; }
-	@echo "unit-apb-regs-selftest: the missing wrap of DONE_COUNT was found"
+	sed "s/^  assign settled = (settle == 5'd31);\$$/  assign settled = (settle == 5'd30);/" rtl/prs_apb_regs.sv > $(UNIT_APB_REGS_FAULT)/settle/prs_apb_regs.sv
+	test "$$(diff rtl/prs_apb_regs.sv $(UNIT_APB_REGS_FAULT)/settle/prs_apb_regs.sv | grep -c '^<')" = 1
+	$(call run_unit_apb_regs,$(UNIT_APB_REGS_FAULT)/settle/run,$(UNIT_APB_REGS_FAULT)/settle/prs_apb_regs.sv rtl/prs_sync.sv rtl/prs_reset_sync.sv)
+	@test "$$(cat $(UNIT_APB_REGS_FAULT)/settle/run/status)" = 0 || { echo "unit-apb-regs-selftest: the bench did not finish"; exit 1; }
+	@grep -q '^ERROR latest status loss 67.383 ns, more than one step short of the window 68.438 ns' $(UNIT_APB_REGS_FAULT)/settle/run/bench.log && \
+	  grep -q '^FAIL prs_apb_regs_tb' $(UNIT_APB_REGS_FAULT)/settle/run/bench.log || \
+	  { echo "unit-apb-regs-selftest: the short loss window was not reported"; exit 1; }
+	$(call run_unit_apb_regs,$(UNIT_APB_REGS_FAULT)/window,$(UNIT_APB_REGS_SOURCES),+loss_window_ps=67500)
+	@test "$$(cat $(UNIT_APB_REGS_FAULT)/window/status)" = 0 || { echo "unit-apb-regs-selftest: the bench did not finish"; exit 1; }
+	@grep -q '^ERROR response lost [0-9.]* ns after its transfer, window 67.500 ns' $(UNIT_APB_REGS_FAULT)/window/bench.log && \
+	  grep -q '^FAIL prs_apb_regs_tb' $(UNIT_APB_REGS_FAULT)/window/bench.log || \
+	  { echo "unit-apb-regs-selftest: the loss after the window was not reported"; exit 1; }
+	@echo "unit-apb-regs-selftest: the missing wrap, the short loss window and the loss after the window were found"
 
 # SELECT COPIES
 # Reads rtl/*.sv, the kit's Liberty for the clock gate and SRAM cells, which

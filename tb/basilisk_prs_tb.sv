@@ -2159,9 +2159,11 @@ module basilisk_prs_tb;
   // A core reset drops a count that the pclk side has not yet sampled. A
   // response transferred less than the loss window before rst_n falls, or
   // while it is low, gives only the upper bound of DONE_COUNT (the interface
-  // note, section Configuration and status crossing).
+  // note, section Configuration and status crossing). The window is the
+  // largest whole number of clk cycles under 7 pclk cycles less one clk cycle,
+  // because rst_n is sampled on clk edges.
   function automatic real reset_loss_window();
-    return 7.0 * pclk_period - 1.0 * clk_period;
+    return ($ceil(7.0 * pclk_period / clk_period - 1.0) - 1.0) * clk_period;
   endfunction
 
   // Responses are recorded at the falling edge before their transfer edge

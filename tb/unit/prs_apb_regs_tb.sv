@@ -1,5 +1,5 @@
 // Unit testbench for the APB registers and their clock crossings.
-`timescale 1ps / 1ps
+`timescale 1ps / 1fs
 
 module prs_apb_regs_tb;
 
@@ -15,6 +15,9 @@ module prs_apb_regs_tb;
   logic        apb_pslverr;
   logic        clk = 1'b0;
   logic        reset = 1'b1;
+  logic        rst_n = 1'b1;
+  logic        pin_reset;
+  logic        dut_reset;
   logic        cfg_loaded;
   logic        cfg_enable;
   logic [39:12] cfg_base;
@@ -29,11 +32,22 @@ module prs_apb_regs_tb;
   logic        ev_done = 1'b0;
 
   // 10 ns and 937.5 ps, with the core clock phase shifted
+  // 32 clk cycles are exactly 3 pclk cycles, and the 123 ps shift keeps every
+  // clk edge at least 33 ps away from every pclk edge.
   always #5000 pclk = !pclk;
   initial begin
     #123;
-    forever #469 clk = !clk;
+    forever #468.75 clk = !clk;
   end
+
+  // rst_n enters through the core reset synchronizer of the top level
+  prs_reset_sync u_reset_core (
+    .clk        (clk),
+    .reset_n_in (rst_n),
+    .reset      (pin_reset)
+  );
+
+  assign dut_reset = reset || pin_reset;
 
   prs_apb_regs dut (
     .pclk          (pclk),
@@ -47,7 +61,7 @@ module prs_apb_regs_tb;
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .clk           (clk),
-    .reset         (reset),
+    .reset         (dut_reset),
     .cfg_loaded    (cfg_loaded),
     .cfg_enable    (cfg_enable),
     .cfg_base      (cfg_base),
@@ -201,14 +215,69 @@ module prs_apb_regs_tb;
 
   logic reset_seen = 1'b0;
   always @(negedge clk) begin
-    if (reset_seen && reset) begin
+    if (reset_seen && dut_reset) begin
       check(!cfg_loaded && !cfg_enable, "configuration loaded in core reset");
     end
-    reset_seen <= reset;
+    reset_seen <= dut_reset;
   end
+
+  // STATUS LOSS WINDOW
+  localparam int LOSS_STEPS = 160;
+
+  real         loss_window = 73 * 937.5;   // whole clk cycles under 7 pclk cycles less one clk cycle
+  int          latest_lost_step = -1;
+  int          loss_trials = 0;
+  logic [15:0] loss_count;
+  int unsigned clk_edges = 0;
+
+  always @(posedge clk) begin
+    clk_edges++;
+  end
+
+  // Quarter clk cycles from 60 to 100 cycles, an eighth of a cycle off the clk
+  // edges. The top is past the capture of any request that can carry the response.
+  function automatic real loss_gap(input int step);
+    return (60.0 + (step + 0.5) / 4.0) * 937.5;
+  endfunction
+
+  // The response is counted at the 34th clk edge after rst_n rises (two
+  // synchronizer stages and 32 settling cycles), where the first request
+  // leaves without it, so it waits for the next one.
+  task automatic loss_trial(input int phase, input int step);
+    real transfer;
+
+    // Release at one of the 32 clk edges of three pclk cycles
+    do begin
+      @(posedge clk);
+      #200;
+    end while (clk_edges % 32 != phase);
+    rst_n = 1'b1;
+
+    repeat (33) @(posedge clk);
+    transfer = $realtime;
+    done_burst = 1;
+    #(loss_gap(step));
+    rst_n = 1'b0;
+
+    // Read after the last request that can carry it has been captured
+    #(transfer + 130000.0 - $realtime);
+    access(1'b0, 12'h02C, '0);
+    loss_trials++;
+    if (read_value[15:0] == loss_count) begin
+      if (step > latest_lost_step) begin
+        latest_lost_step = step;
+      end
+      check(loss_gap(step) < loss_window, $sformatf("response lost %.3f ns after its transfer, window %.3f ns (phase %0d)",
+        loss_gap(step) / 1000.0, loss_window / 1000.0, phase));
+    end else begin
+      check(read_value[15:0] == loss_count + 16'd1, $sformatf("DONE_COUNT went from %0d to %0d for one response", loss_count, read_value[15:0]));
+    end
+    loss_count = read_value[15:0];
+  endtask
 
   // SEQUENCE
   initial begin
+    $timeformat(-12, 0, "", 0);
     repeat (8) @(posedge pclk);
     #1000;
     preset = 1'b0;
@@ -352,6 +421,32 @@ module prs_apb_regs_tb;
       repeat (14) @(posedge pclk);
       expect_read(12'h02C, {16'd0, 16'(done_sent)}, 1'b0);
     end
+
+    // Status loss window
+    if ($value$plusargs("loss_window_ps=%f", loss_window)) begin
+      $display("status loss window set to %.3f ns", loss_window / 1000.0);
+    end
+    rst_n = 1'b0;
+    repeat (14) @(posedge pclk);
+    access(1'b0, 12'h02C, '0);
+    loss_count = read_value[15:0];
+    for (int step = 0; step < LOSS_STEPS; step++) begin
+      for (int phase = 0; phase < 32; phase++) begin
+        loss_trial(phase, step);
+      end
+    end
+    rst_n = 1'b1;
+    if (latest_lost_step < 0) begin
+      check(1'b0, "no response lost in the status loss sweep");
+    end else if (latest_lost_step == LOSS_STEPS - 1) begin
+      $display("status loss window %.3f ns: latest loss %.3f ns, at the end of the sweep", loss_window / 1000.0, loss_gap(latest_lost_step) / 1000.0);
+    end else begin
+      check(loss_gap(latest_lost_step) > loss_window - 937.5 / 4, $sformatf("latest status loss %.3f ns, more than one step short of the window %.3f ns",
+        loss_gap(latest_lost_step) / 1000.0, loss_window / 1000.0));
+      $display("status loss window %.3f ns: latest loss %.3f ns, earliest always counted %.3f ns, %0d trials",
+        loss_window / 1000.0, loss_gap(latest_lost_step) / 1000.0, loss_gap(latest_lost_step + 1) / 1000.0, loss_trials);
+    end
+    repeat (14) @(posedge pclk);
 
     // DONE_COUNT wrap
     // The last batch wraps inside one status transfer, which carries 64

@@ -77,5 +77,5 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 - The flow reads the fitted unit RC of run r13 (`flow/layer_rc.tcl`) with a setup margin of 92 ps at global route and a slew margin of 38%, global route moves wire from M2 and M3 to M4 to M6 (run r20) and weighs layer resistance (run r21c). The global route stage then took 59 min at 14 threads, its setup repair started from -3.3 ps and reached the margin at every endpoint (+91.44 ps written, hold +9.40 ps at FF), where r21b without the resistance ended at -112.2 ps (run r23). How much of the margin is left after extraction is not yet measured. Two global routes of one database differed by up to 461 ps at single endpoints in r13, for a cause not found.
 - The select registers are copied once per bank, not once per beat group, because each bank's multiplexer feeds two groups and a multiplexer per group cost 1,881 cells in a trial synthesis (Basilisk-PRS microarchitecture note, section Select copies). No placement region keeps a rotator's cells together; the unpacker's spread was not read on the rebuild.
 - The hand-off views (run r16, on r12's database) have one timing model per corner with `pg_pin` groups, one SDC per mode, and an abstract that `check-views` proves free in the four M7 bands; a trial top routed 1,372 M7 wires through the bands with no violation (`make top-trial`). The models are off sign-off by up to +15.6 ps (optimistic) and -85.6 ps at the ports judged, the reset-masked ready outputs read up to 130.8 ps optimistic and are not judged, and the trial ran unmirrored only. The views of the rebuild are not written yet, and `doc/integration.rst` gives r12's band edges.
-- The bench does not reach the last 3.8 ns of the status loss window (69.1 ns; the latest loss its stimulus produces is 65.3 ns after the transfer).
+- The top-level bench does not reach the tail of the status loss window (73 `clk` cycles, 68.44 ns; the latest loss its stimulus produces is 65.3 ns after the transfer). The APB register unit bench reaches it: in run r25 the latest loss was 68.32 ns and every response from 68.55 ns on was counted.
 - CI takes about 22 minutes from an empty build folder (21 min 48 s on `e02a76e`, 26 min 48 s on `1ba6a9b` beside other runs), over its 20-minute aim; placement is the longest step, and it was not made faster.

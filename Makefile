@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 SIGNOFF_CONFIG := signoff/basilisk_prs.toml
 
-.PHONY: synth floorplan place cts grt route eco final views top-trial signoff picture model vectors ci ci-function \
+.PHONY: synth floorplan place cts grt route eco final views top-trial signoff clock-figures picture model vectors ci ci-function \
   check-floorplan check-floorplan-selftest
 
 # STAGE STAMPS
@@ -184,6 +184,19 @@ signoff: final
 	{ $(MAKE) --no-print-directory views && $(MAKE) --no-print-directory check-views; } || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \
 	exit $$status
+
+# CLOCK FIGURES AT SIGN-OFF
+# The clock tree stage's figures again on the final database, with the
+# sign-off's parasitics of each corner, and those of the SRAM clock pins and
+# inputs and of the clock-gating checks. Run after the sign-off command.
+SIGNOFF_PARASITICS := $(PROJECT_DIR)/build/signoff/basilisk_prs/parasitics
+clock-figures:
+	@for run in slow:SS typical:TT fast:FF; do \
+	  IFS=: read -r corner name <<< "$$run"; \
+	  test -s $(SIGNOFF_PARASITICS)/$$name.spef || { echo "clock-figures: no $$name parasitics"; exit 1; }; \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/clock_signoff.tcl RUN_LOG_NAME_STEM=9_clock_$$corner CORNERS=$$corner \
+	    CLOCK_REPORT_DB=6_final.odb CLOCK_REPORT_SDC=6_final.sdc CLOCK_REPORT_SPEF=$(SIGNOFF_PARASITICS)/$$name.spef || exit 1; \
+	done
 
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=check_floorplan \

@@ -17,7 +17,7 @@ The block is **not signed off**. The last full sign-off is run r12 (`93495fb`), 
 - Placement, the clock tree and global routing estimate with unit RC fitted to OpenRCX on r12's routed nets (run r13).
 - One ECO stage on the routed database replaces the four rounds (run r18, edit session only).
 
-The rebuild is r17's synthesis and floorplan (`runs/r17_rebuild.rst`, 77,450 cells, 1,319 clock-gate copies), placed and given its clock tree with the fitted RC in run r21 (clock-pin slew 44.4 ps at TT, 61.4 ps at SS with 22 pins over 60, skew over the clk registers 58.8 ps at SS) and routed in run r23 (`runs/r23_rebuild_route.rst`): global route without overflow with setup at +91.44 ps and hold at +9.40 ps on its estimate, and the router's two passes and six repair steps ending at 0 violations in 4 h 34 min. On extraction the routed database read setup +54.20 ps at SS, hold +1.97 ps at FF and clock pins up to 51.30 ps at TT, with no endpoint under 0 (the ECO stage's edit session, run by hand). The ECO stage with its router, the finishing steps and the sign-off of the rebuild are still to run.
+The rebuild is r17's synthesis and floorplan (`runs/r17_rebuild.rst`, 77,450 cells, 1,319 clock-gate copies), placed and given its clock tree with the fitted RC in run r21 (clock-pin slew 44.4 ps at TT, 61.4 ps at SS with 22 pins over 60, skew over the clk registers 58.8 ps at SS) and routed in run r23 (`runs/r23_rebuild_route.rst`): global route without overflow with setup at +91.44 ps and hold at +9.40 ps on its estimate, and the router's two passes and six repair steps ending at 0 violations in 4 h 34 min. On extraction the routed database read setup +54.20 ps at SS, hold +1.97 ps at FF and clock pins up to 51.30 ps at TT, with no endpoint under 0, but three scan-enable nets had loads at up to 350 ps, over the 320 ps limit (run r24, `runs/r24_rebuild_signoff.rst`). The ECO stage of run r24 put in 3 repeaters, 465 hold buffers and one larger leaf clock buffer, and its router stopped with an error (DRT-1231, a scan-enable pin without an access point) after 2 h 10 min, so the finishing steps and the sign-off of the rebuild have not run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|

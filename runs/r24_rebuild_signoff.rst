@@ -96,3 +96,27 @@ The worst clock pin is that of the gate copy ``u_pack/u_gate_header/u_icg_copy_2
 The common share of the clock reads 0.23 (median, 10th percentile 0.22) at SS over the 300 worst setup paths, with a median derate of 26.6 ps on the rest. At TT and FF it reads 0.00, because the 300 worst paths there are port paths, whose launch is the budget's reference register, and the figure means nothing at those corners.
 
 The first reading of these figures took the port budgets' reference register from a session without parasitics, because ``flow/clock_report.tcl`` reads the SDC ahead of the SPEF, and it gave hold at FF as -2.39 ps at ``u_axi_mgr/m_axi_wdata[94]`` (a path from ``m_axi_wready``). With the parasitics read first it gives +1.97 ps, as the ECO stage does. ``flow/clock_signoff.tcl`` therefore reads the parasitics before the SDC. The clock tree stage's own report still reads them the other way round, and its slack lines and common share carry the same fault; its slews and arrivals do not depend on the budgets.
+
+Router markers
+--------------
+
+The stopped session wrote no markers, so a second session ran the incremental step alone on the same database with the same arguments at 14 threads and wrote its report (1 h 42 min with pin access, beside other work). It ended at the same 7,862 violations:
+
+================================================ ========
+marker                                           count
+================================================ ========
+M1 and M2 spacing with a clock net as a source   6,972
+other M1 and M2 spacing                          13
+other types (shorts, end of line, cut spacing)   877
+================================================ ========
+
+The clock markers fall on 2,732 clock nets, none of which the ECO touched, spread over the whole die, mostly the trees below the gate copies (``clknet_0_u_axi_mgr/wb_entry_clk[3]_copy_21`` holds 60), against the ``VDD`` and ``VSS`` rails and the gate copies' own pins. Each of the 2,632 clock nets with a rule of the clock tree stage (``CTS_NDR_0`` to ``CTS_NDR_1314``, double width and spacing: 36 nm on M1 to M3) keeps it in the router's and the ECO's database alike, and the router of r23 left their wires at 0 violations. A new router session on the routed database judges the same wires against the doubled spacing and flags them, and its repair steps then rip up the nets around them, scan-enable nets among them, which is the likely way to DRT-1231. At least 695 of the 877 other markers are on nets that the ECO routes. The supply pins and the wires of every unchanged net are the same in both databases (95,571 nets compared).
+
+A third session cleared the rule from the 2,632 nets and ran the incremental step again, to see whether the markers go with it.
+
+What failed and what is open
+----------------------------
+
+- The ECO stage did not finish, so r24 has no routed ECO database, no finishing, no sign-off, no views and no layout picture. The rebuild is not signed off.
+- DRT-1231 is raised inside the router on pins that pin access had served, so the stage can only avoid it: by fewer edits at scan flops, whose ``SE`` and ``SI`` pins sit side by side and whose other pin keeps its old route, and so fewer nets for the repair steps to rip up. 308 of the 932 nets to route end on an ``SI`` pin and 231 on an ``SE`` pin. The 465 hold buffers fixed margin only: no hold endpoint was under 0 at any corner, and the sign-off already holds the specification's 8 ps hold uncertainty on the same extraction.
+- The stage's incremental step visits every worker whatever the number of edits, 1 h 19 min here, and with a repair step of the same length the stage takes over 2 h, which adds to the from-empty time of a ``make signoff``.

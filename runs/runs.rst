@@ -71,4 +71,5 @@ r24   ECO edit session              374 s      4        --
 r24   ECO router: pin access        333 s      14       1.2 GB
 r24   ECO router: incremental step  4,729 s    14       33.3 GB   7,862 violations
 r24   ECO router: repair step 1     stopped    14       33.9 GB   DRT-1231 at 70% of the step, 2 h 10 min in
+r24   incremental step, no NDR      1,041 s    14       32.7 GB   clock rules cleared; 827 violations
 ===== ============================= ========== ======== ========= =============================================

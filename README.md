@@ -72,7 +72,7 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 
 ## Open items
 
-- The rebuild is routed (run r23) but not finished or signed off. The ECO stage of run r24 found three scan-enable nets with loads at up to 350 ps (limit 320) and 451 hold endpoints under its 10 ps margin at FF (none under 0), put in 3 repeaters and 465 hold buffers (most on scan inputs), and its router stopped with DRT-1231 (a scan-enable pin of an unchanged flop without an access point) in its first repair step, 2 h 10 min in, after the incremental step left 7,862 violations, 6,972 of them M1 and M2 spacing on 2,732 unchanged clock nets that carry the clock tree stage's double-spacing rule, which the route stage's own router had left at 0 violations. The cells that the resizer inserts after the clock tree stage, and the fill cells, have their supply pins on no net until finishing; connecting them did not change the ECO step's violations (run r24). By the stage times a from-empty `make signoff` takes over six hours (synthesis to global route about 1 h 45 min, routing 4 h 34 min, the ECO stage over 2 h, then finishing and sign-off), and it has not been run.
+- The rebuild is routed (run r23) but not finished or signed off. The ECO stage of run r24 found three scan-enable nets with loads at up to 350 ps (limit 320) and 451 hold endpoints under its 10 ps margin at FF (none under 0), put in 3 repeaters and 465 hold buffers (most on scan inputs), and its router stopped with DRT-1231 (a scan-enable pin of an unchanged flop without an access point) in its first repair step, 2 h 10 min in, after the incremental step left 7,862 violations, 6,972 of them M1 and M2 spacing on 2,732 unchanged clock nets that carry the clock tree stage's double-spacing rule, which the route stage's own router had left at 0 violations. Without that rule the same step took 17 min instead of 1 h 19 min and left 827 violations, and the ECO stage now clears it before routing; its repair steps have not run since. The cells that the resizer inserts after the clock tree stage, and the fill cells, have their supply pins on no net until finishing; connecting them did not change the ECO step's violations (run r24). By the stage times a from-empty `make signoff` takes over six hours (synthesis to global route about 1 h 45 min, routing 4 h 34 min, the ECO stage over 2 h, then finishing and sign-off), and it has not been run.
 - Clock tree, from the review of the specification's Clock tree section (design review rows 19 to 36): at the clock tree stage of r17, 28 clock pins read over 60 ps at SS (worst 64.6 ps; none over 60 at TT, worst 47.0 ps); the common share of data paths stays near a quarter (r15) and is not read in r17, where clock-gating checks fill the report's worst 300 paths; copying the gates put their enable nets over wide areas (the stage read -193.6 ps on gate test inputs and -166.4 ps on enables of `u_bank_arb` write registers before repair, -11.7 ps after); the stage inserts 5,682 hold buffers, nearly all on scan inputs of chains stitched before the tree; SRAM clock arrivals, FF figures and the macro inputs' hold need are not reported; the leaf limit counts sinks, not load.
 - The flow reads the fitted unit RC of run r13 (`flow/layer_rc.tcl`) with a setup margin of 92 ps at global route and a slew margin of 38%, global route moves wire from M2 and M3 to M4 to M6 (run r20) and weighs layer resistance (run r21c). The global route stage then took 59 min at 14 threads, its setup repair started from -3.3 ps and reached the margin at every endpoint (+91.44 ps written, hold +9.40 ps at FF), where r21b without the resistance ended at -112.2 ps (run r23). How much of the margin is left after extraction is not yet measured. Two global routes of one database differed by up to 461 ps at single endpoints in r13, for a cause not found.
 - The select registers are copied once per bank, not once per beat group, because each bank's multiplexer feeds two groups and a multiplexer per group cost 1,881 cells in a trial synthesis (Basilisk-PRS microarchitecture note, section Select copies). No placement region keeps a rotator's cells together; the unpacker's spread was not read on the rebuild.

@@ -205,5 +205,5 @@ The sections Clock tree, Floorplan and Power grid of the specification were chan
    * - 36
      - The band width was given as about 20 um, and "no band touches a die edge" reads against bands over the full height.
      - minor
-     - Not changed in this round. The floorplan script prints the bands' edges and tracks (21.95 um, 343 tracks).
-     - ``check-floorplan`` M7 bands
+     - Stated: each band is 21.952 um wide with 343 tracks, and no band touches the west or east edge.
+     - text; ``check-floorplan`` M7 bands, which prints each band's edges and tracks

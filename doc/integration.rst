@@ -57,10 +57,10 @@ A third of the M7 tracks over the block are reserved for the top's L2 request bu
 ====== ============ ============= ============ ========
 band   left (um)    right (um)    width (um)   tracks
 ====== ============ ============= ============ ========
-0      37.232       59.184        21.952       343
-1      80.304       102.256       21.952       343
-2      127.536      149.488       21.952       343
-3      174.832      196.784       21.952       343
+0      37.104       59.056        21.952       343
+1      80.240       102.192       21.952       343
+2      127.600      149.552       21.952       343
+3      174.896      196.848       21.952       343
 ====== ============ ============= ============ ========
 
 Edges are in the block's own coordinates. ``flow/floorplan.py`` sets them with the macro row and writes them into the footprint script of the floorplan, from which ``make check-views`` reads them, so a new floorplan can move them. The check prints the edges of the views that it reads.
@@ -78,7 +78,7 @@ Orientation
 The bands are not symmetric about the block's vertical axis, which matters when the copies share a bus column.
 
 - R0 and MX keep the bands where they are, since they run over the full height. MX moves the south pins to the north edge.
-- MY and R180 mirror the bands about the block's vertical axis. In the block's mirrored placement band 0 lies at 204.066 to 226.018 um, band 1 at 160.994 to 182.946 um, band 2 at 113.762 to 135.714 um and band 3 at 66.466 to 88.418 um from its left edge. A mirrored copy therefore cannot stand in one column with an unmirrored one under a straight bus. Its origin must also sit 0.014 um past a whole number of M7 pitches (the width is 263.25 um, which leaves 0.018 um over a whole number of pitches). MY swaps the west and east pins.
+- MY and R180 mirror the bands about the block's vertical axis. In the block's mirrored placement band 0 lies at 204.194 to 226.146 um, band 1 at 161.058 to 183.010 um, band 2 at 113.698 to 135.650 um and band 3 at 66.402 to 88.354 um from its left edge. A mirrored copy therefore cannot stand in one column with an unmirrored one under a straight bus. Its origin must also sit 0.014 um past a whole number of M7 pitches (the width is 263.25 um, which leaves 0.018 um over a whole number of pitches). MY swaps the west and east pins.
 - R90 and R270 turn the bands across the vertical M7 tracks, so the bus cannot use them. They are not allowed.
 
 Supplies

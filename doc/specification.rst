@@ -191,14 +191,14 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 - Each channel holds the buffer select of its position, the spill read register and room for about five hold buffers on every macro input. A channel serves about 530 signal pins, and its width is set from that count and the free vertical tracks.
 - Below the row, the arbiter and the blend-port flops sit at the west end, the sequencer and APB registers toward the south middle, and the compressor, packer, unpacker, decompressor and AXI manager toward the east, in the order of the data flow.
 - ``bp_*`` pins are on the west edge, ``m_axi_*`` on the east, and ``tl_*``, ``apb_*``, clocks, resets and scan on the south. Side edges use M4 and M6, the south edge M5.
-- A third of the M7 tracks is reserved for the top's L2 request bus, as four vertical bands of equal width over the full height. No band touches a die edge, M7 power straps run between and beside them, and the bands lie over macro bodies where the row allows. No block wire, via or strap is placed on M7 inside a band.
+- A third of the M7 tracks is reserved for the top's L2 request bus, as four vertical bands of equal width (21.952 um, 343 tracks each) over the full height. No band touches the west or east edge, M7 power straps run between and beside them, and the bands lie over macro bodies where the row allows. No block wire, via or strap is placed on M7 inside a band.
 
 The floorplan, the pins and the bands are written by ``flow/floorplan.py``, which finds the macros, ports and rows by query.
 
 Power grid
 ----------
 
-M1 and M2 rails, M5 and M6 straps, M7 straps outside the reserved bands, and M8 and M9 straps carrying power only, with the block's supply pins on M9. Each macro has a grid from its M4 pins to M5 and M6. For analysis the macros draw 6 mW (256x128) and 2 mW (256x32), 52 mW in all. With about 40 mW of logic the block dissipates about 90 mW in 0.038 mm2. The static drop limit of 2% is 14 mV at the typical 0.7 V, which needs a dense M8 and M9 mesh and straps over the macros. Inside a band, current reaches M6 only from the band's two edges, which is why no band is wider than about 20 um or touches the die edge.
+M1 and M2 rails, M5 and M6 straps, M7 straps outside the reserved bands, and M8 and M9 straps carrying power only, with the block's supply pins on M9. Each macro has a grid from its M4 pins to M5 and M6. For analysis the macros draw 6 mW (256x128) and 2 mW (256x32), 52 mW in all. With about 40 mW of logic the block dissipates about 90 mW in 0.038 mm2. The static drop limit of 2% is 14 mV at the typical 0.7 V, which needs a dense M8 and M9 mesh and straps over the macros. Inside a band, current reaches M6 only from the band's two edges, which is why no band is wider than 22 um or touches the west or east edge.
 
 The grid is also the largest load on the detailed router, because every router worker loads each supply shape of its area with a 2 um halo and keeps it until its batch of 726 workers ends (run r14). The kit's M1 to M2 ties put a cut every 36 nm along every rail, 3.1 million cuts that made two thirds of a worker's supply shapes. The rails carry little current between straps, so we tie them every 0.54 um, which cuts the V1 count to about 210,000 and, by r14's estimate, a worker's memory by about a third. The M2 to M5 stacks at the crossings of the rails and the M5 straps (41,318 of them) were arrays whose 90 nm M3 bars stood within 0.3 um of 56% of the router's violations outside the macros, on 31% of the area (run r14, from r07's reports after the router's second pass), so each crossing now has one cut a layer. Both changes raise the static drop a little, and the sign-off's IR check judges them. The M5 pitch stays at 2.7 um.
 

@@ -26,7 +26,15 @@ detailed_route -single_step_dr \
   -or_seed $::env(OR_SEED) -verbose 1
 drt::step_dr 7 0 3 8 0 8 0.95 3 1
 puts "eco_route: incremental step, [detailed_route_num_drvs] violations"
+
+# A repair worker that rips up an unchanged net can find none of a pin's
+# access points inside its box, and the router then stops the step with
+# DRT-1231 (the scan-enable pins of two unchanged flops, whose pins cross the
+# window edge of offset -1, in runs r24 and r26). The batch of that worker is
+# dropped, the step ends there, and the next step, whose windows are shifted,
+# goes on from the database as the batches before it left it.
 set step 0
+set stopped 0
 foreach scale {1 2 4} {
   foreach offset {-1 -2 -3 -4 -5 -6 0} {
     if { [detailed_route_num_drvs] == 0 } {
@@ -34,12 +42,18 @@ foreach scale {1 2 4} {
     }
     incr step
     set cost [expr { $scale * 8 }]
-    drt::step_dr 7 $offset 8 $cost 32 $cost 0.95 0 0
+    if { [catch { drt::step_dr 7 $offset 8 $cost 32 $cost 0.95 0 0 } message] } {
+      if { ![string match "*DRT-1231*" $message] } {
+        error $message
+      }
+      incr stopped
+      puts "eco_route: step $step, window offset $offset, stopped by DRT-1231"
+    }
     puts "eco_route: step $step, [detailed_route_num_drvs] violations"
   }
 }
 drt::step_end
-puts "eco_route: [detailed_route_num_drvs] violations after $step repair steps"
+puts "eco_route: [detailed_route_num_drvs] violations after $step repair steps, $stopped stopped by DRT-1231"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 SIGNOFF_CONFIG := signoff/basilisk_prs.toml
 
-.PHONY: synth floorplan place cts grt route eco final views top-trial signoff clock-figures picture model vectors ci ci-function \
+.PHONY: synth floorplan place cts grt route eco eco-check final views top-trial signoff clock-figures picture model vectors ci ci-function \
   check-floorplan check-floorplan-selftest
 
 # STAGE STAMPS
@@ -127,10 +127,30 @@ eco: route
 	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route NUM_CORES=$(ROUTE_CORES); \
 	  else \
 	    cp $(RESULTS)/5_route_drt.odb $(RESULTS)/5_route.odb; \
+	  fi && \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_pass1.odb)
+
+# The second pass reads the first pass's routed result on a new extraction,
+# because the first pass times the nets that it reroutes on estimated wires,
+# and a resized clock driver's estimate hides hold misses at its launches
+# (run r26). Its clock sinks are repaired only over the sign-off's 60 ps,
+# since no later pass would time such an edit on extraction again.
+eco-check: eco
+	$(call staged,eco-check,$(LOGS)/5_5_eco_check.log,flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl \
+	  flow/layer_rc.tcl,CORNERS|ECO,eco, \
+	  rm -f $(RESULTS)/5_4_eco_edit.odb; \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_check_extract \
+	    ECO_DB=5_4_eco_pass1.odb ECO_SPEF=5_5_eco_check NUM_CORES=$(ROUTE_CORES) && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_check \
+	    ECO_DB=5_4_eco_pass1.odb ECO_SPEF=5_5_eco_check ECO_CLOCK_SLEW=60 CORNERS='slow typical fast' NUM_CORES=4 && \
+	  if [ -f $(RESULTS)/5_4_eco_edit.odb ]; then \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_check_route NUM_CORES=$(ROUTE_CORES); \
+	  else \
+	    cp $(RESULTS)/5_4_eco_pass1.odb $(RESULTS)/5_route.odb; \
 	  fi)
 
-final: eco
-	$(call staged,final,$(RESULTS)/6_final.gds,flow/final_pre.tcl,FINISHING,eco, \
+final: eco-check
+	$(call staged,final,$(RESULTS)/6_final.gds,flow/final_pre.tcl,FINISHING,eco-check, \
 	  $(ORFS) do-finish do-gds NUM_CORES=$(ROUTE_CORES))
 
 # HAND-OFF VIEWS

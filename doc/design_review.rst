@@ -146,7 +146,7 @@ The sections Clock tree, Floorplan and Power grid of the specification were chan
      - Room for five hold buffers on every macro input is planned in each channel, while the macros are clocked at the mean, and the channel width is not given in the section.
      - unclear
      - Derive the hold need of the macro inputs at FF from the SRAM hold time and the clock offset.
-     - open for the derivation; run r24 reads the worst SRAM input hold slack at FF as +2.0 ps on r23's routed database, the worst endpoint of the block
+     - text: the specification, section Floorplan, derives about four ``BUFx2`` for an input without other logic; run r24 read the worst SRAM input hold slack at FF as +2.0 ps on r23's routed database, and run r26's sign-off reads +10.0 ps at FF at ``u_tile_buf/u_color_1_3/u_ram/wd_in[102]``, at the ECO stage's margin, with a hold buffer and the write-data select on the path
    * - 25
      - The planned derate on the uncommon clock path was about 20 ps, where one third shared of 360 ps gives 24 ps, and r15's worst 37.8 ps is near r12's 40 ps.
      - costs margin
@@ -186,22 +186,22 @@ The sections Clock tree, Floorplan and Power grid of the specification were chan
      - The 0.054 um and 2.16 um macro gaps could take rail stubs or fillers.
      - needs a check
      - Stated that the gaps lie inside the 2 um macro halos, where no cell is placed.
-     - ``check-floorplan`` keep-outs; sign-off ``drc`` of the rebuild (open)
+     - ``check-floorplan`` keep-outs; sign-off ``drc`` of the rebuild passes (run r26)
    * - 33
      - The power paragraph's area (0.038 mm2) and logic power (40 mW) match no run, and the drop limit is given at TT only.
      - unclear
-     - Not changed in this round.
-     - open
+     - Area and power replaced by run r26's sign-off figures, and the drop limit stated as judged at TT.
+     - text; sign-off ``power`` and ``ir`` (run r26)
    * - 34
      - The bands lie over the macros, the densest load (4.4 against 1.2 uW/um2), fed from their edges only.
      - costs IR margin
      - Report the worst drop under a band.
-     - r12 drop 1.11% and 1.07%; open for the rebuild
+     - run r26: the worst drop is under band 0, at ``u_color_0_0``, 7.70 mV on ``VDD`` and 7.40 mV on ``VSS`` (1.10% and 1.06%), against 4.23 and 5.79 mV outside the bands, from the sign-off's voltage maps
    * - 35
      - The router figures in the power grid paragraph named no run, and the single-cut stacks and sparse ties have no DRC or drop figure yet.
      - unclear, possible DRC
-     - Runs named (r14). Drop and DRC to be read at the rebuild's sign-off.
-     - open
+     - Runs named (r14). Drop and DRC read at the rebuild's sign-off.
+     - run r26: drop 1.10% on ``VDD`` and 1.06% on ``VSS``, DRC passes on the deck's sampled windows
    * - 36
      - The band width was given as about 20 um, and "no band touches a die edge" reads against bands over the full height.
      - minor

@@ -1,7 +1,7 @@
 Basilisk-PRS integration
 ========================
 
-The GPU core places ``basilisk_prs`` ten times, once for each shader core, as a hardened block. The top's L2 request bus crosses every copy on M7 in four reserved bands, and the top's supply grid meets the block on M9. Figures are from run r16, which wrote and read back the views of run r12's routed database, unless a row says otherwise. The specification and the interface note stay the reference for every rule that is only repeated here.
+The GPU core places ``basilisk_prs`` ten times, once for each shader core, as a hardened block. The top's L2 request bus crosses every copy on M7 in four reserved bands, and the top's supply grid meets the block on M9. Figures are from run r26, which wrote and read back the views of the rebuild's final database, unless a row says otherwise. The specification and the interface note stay the reference for every rule that is only repeated here.
 
 Views
 -----
@@ -95,7 +95,7 @@ pin         straps    width (um)   pitch (um)    x of the first strap's left edg
 
 Each strap runs from y = 2.151 to 173.349 um. The abstract obstructs the rest of M9 over the core, and M8 as a whole. The top's M9 over the block must therefore be straps on these pins, at the same 5.4 um pitch for each net and the same positions.
 
-The block's static drop, fed at its M9 pins, is 1.11% on ``VDD`` (7.74 mV) and 1.07% on ``VSS`` (7.49 mV) of 0.7 V at TT, with 108.0 mW (run r12 sign-off). The block's limit is 2% per rail (the specification, section Power grid). The drop of the top's grid up to the block's pins comes on top of these figures.
+The block's static drop, fed at its M9 pins, is 1.10% on ``VDD`` (7.70 mV) and 1.06% on ``VSS`` (7.40 mV) of 0.7 V at TT, with 114.6 mW (run r26 sign-off). Both worst points lie at the supply pins of ``u_color_0_0`` under band 0. Outside the bands the worst drop is 4.23 mV on ``VDD`` and 5.79 mV on ``VSS``. The block's limit is 2% per rail (the specification, section Power grid). The drop of the top's grid up to the block's pins comes on top of these figures.
 
 Clocks and resets
 -----------------
@@ -112,8 +112,8 @@ The models give the mean clock arrival at the block's registers from its clock p
 ======= ============ ============ ============
 clock   SS (ps)      TT (ps)      FF (ps)
 ======= ============ ============ ============
-clk     372.84       285.21       234.72
-pclk    83.59        62.91        51.21
+clk     324.81       246.63       201.59
+pclk    83.85        63.16        51.47
 ======= ============ ============ ============
 
 Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in their own domain:
@@ -135,11 +135,11 @@ Full scan uses 16 chains, with ``scan_in[k]`` and ``scan_out[k]`` for chain ``k`
 ============== ========== ==================================
 chains         clock      flops
 ============== ========== ==================================
-0 to 14        ``clk``    1,163 or 1,164 each (17,454 in all)
+0 to 14        ``clk``    1,165 or 1,166 each (17,488 in all)
 15             ``pclk``   172
 ============== ========== ==================================
 
-Chains 0, 2, 5, 7, 10 and 12 invert between ``scan_in`` and ``scan_out``. The lengths are run r12's, as the scan shift simulation traced them in the final netlist.
+Chains 0, 2, 5, 7, 10 and 12 invert between ``scan_in`` and ``scan_out``. The lengths are run r26's, as the floorplan check traced them in the final database.
 
 ``scan_en`` is held by case analysis in both sign-off modes, so it has no timing arc in the models. The top sets it before the first shift edge and holds it through a capture, like a static test signal.
 

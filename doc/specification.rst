@@ -189,6 +189,7 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 - They are grouped by position. The color macro of buffer 0 (mirrored, pins east) and that of buffer 1 (pins west) face one shared channel, for each position. The two mask macros are stacked in one column with their pins on one channel. Pairs stand back to back.
 - No two macros abut. Each obstruction covers its macro's whole outline, and a pin shape next to it must keep the spacing of wide M4, 72 nm. The mask macro has M4 pin shapes 0 nm from its lower edge (``VSS``) and 48 nm from it (``rd_out[0]``), and every macro has supply pins 48 nm from its back edge. The floorplan script derives each gap from the pin shapes of the facing edges and rounds it up to the site width, or for the mask stack to the row and M4 grid: the mask macros stand 2.16 um apart and the backs 0.054 um apart. Run r08 to r12 kept one M4 spacing violation at the abutting mask macros.
 - Each channel holds the buffer select of its position, the spill read register and room for about five hold buffers on every macro input. A channel serves about 530 signal pins, and its width is set from that count and the free vertical tracks.
+- The hold need of a macro input at FF is the macro's hold time (50 ps in its typical view) and the 8 ps hold uncertainty, plus the lead of the macro's clock pin over the launching register's, less the register's clock to output. With the macro pins 8 to 22 ps after the register mean (run r24) and a clock to output of about 27 ps at FF (an ``SDFHx1``, run r26), a register at the mean needs about 53 ps between its output and the macro pin. A ``BUFx2`` adds 11 to 15 ps at FF, so an input without other logic needs about four, which the room for five covers.
 - Below the row, the arbiter and the blend-port flops sit at the west end, the sequencer and APB registers toward the south middle, and the compressor, packer, unpacker, decompressor and AXI manager toward the east, in the order of the data flow.
 - ``bp_*`` pins are on the west edge, ``m_axi_*`` on the east, and ``tl_*``, ``apb_*``, clocks, resets and scan on the south. Side edges use M4 and M6, the south edge M5.
 - A third of the M7 tracks is reserved for the top's L2 request bus, as four vertical bands of equal width (21.952 um, 343 tracks each) over the full height. No band touches the west or east edge, M7 power straps run between and beside them, and the bands lie over macro bodies where the row allows. No block wire, via or strap is placed on M7 inside a band.
@@ -198,7 +199,7 @@ The floorplan, the pins and the bands are written by ``flow/floorplan.py``, whic
 Power grid
 ----------
 
-M1 and M2 rails, M5 and M6 straps, M7 straps outside the reserved bands, and M8 and M9 straps carrying power only, with the block's supply pins on M9. Each macro has a grid from its M4 pins to M5 and M6. For analysis the macros draw 6 mW (256x128) and 2 mW (256x32), 52 mW in all. With about 40 mW of logic the block dissipates about 90 mW in 0.038 mm2. The static drop limit of 2% is 14 mV at the typical 0.7 V, which needs a dense M8 and M9 mesh and straps over the macros. Inside a band, current reaches M6 only from the band's two edges, which is why no band is wider than 22 um or touches the west or east edge.
+M1 and M2 rails, M5 and M6 straps, M7 straps outside the reserved bands, and M8 and M9 straps carrying power only, with the block's supply pins on M9. Each macro has a grid from its M4 pins to M5 and M6. For analysis the macros draw 6 mW (256x128) and 2 mW (256x32), 52 mW in all. Run r26's sign-off reads 114.6 mW at TT on the bench's workload, 32.3 mW of it in the logic (14.4 mW in the clock trees) and 82.3 mW in the macros with their Liberty power, on a die of 0.046 mm2. The static drop limit of 2% is 14 mV at the typical 0.7 V, where the sign-off judges it, which needs a dense M8 and M9 mesh and straps over the macros. Inside a band, current reaches M6 only from the band's two edges, which is why no band is wider than 22 um or touches the west or east edge.
 
 The grid is also the largest load on the detailed router, because every router worker loads each supply shape of its area with a 2 um halo and keeps it until its batch of 726 workers ends (run r14). The kit's M1 to M2 ties put a cut every 36 nm along every rail, 3.1 million cuts that made two thirds of a worker's supply shapes. The rails carry little current between straps, so we tie them every 0.54 um, which cuts the V1 count to about 210,000 and, by r14's estimate, a worker's memory by about a third. The M2 to M5 stacks at the crossings of the rails and the M5 straps (41,318 of them) were arrays whose 90 nm M3 bars stood within 0.3 um of 56% of the router's violations outside the macros, on 31% of the area (run r14, from r07's reports after the router's second pass), so each crossing now has one cut a layer. Both changes raise the static drop a little, and the sign-off's IR check judges them. The M5 pitch stays at 2.7 um.
 

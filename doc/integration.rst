@@ -139,7 +139,7 @@ chains         clock      flops
 15             ``pclk``   172
 ============== ========== ==================================
 
-Chains 0, 2, 5, 7, 10 and 12 invert between ``scan_in`` and ``scan_out``. The lengths are run r26's, as the floorplan check traced them in the final database.
+Chains 0 and 7 invert between ``scan_in`` and ``scan_out``. The lengths and inversions are run r26's, as the scan shift simulation traced them in the final netlist.
 
 ``scan_en`` is held by case analysis in both sign-off modes, so it has no timing arc in the models. The top sets it before the first shift edge and holds it through a capture, like a static test signal.
 
@@ -170,20 +170,20 @@ Things the top must know about them:
 - Setup and hold at the inputs include the block's own 5% derates. The top must not derate the block's check arcs again.
 - The clock to output is without derates, so the top's own 5% late and early derates apply to it, as they do to its cells.
 - The clock pin's driving cell is not in the models, so the top times the clock pin with its own driver. The block's SDC driver (``BUFx4_ASAP7_75t_R``) adds about 25 ps there at SS.
-- A Liberty arc carries one clock to output. SS and TT carry the late path and FF the early one. At the five ready outputs that are masked by the synchronized reset (``bp_req_ready``, ``tl_cmd_ready``, ``m_axi_rready``, ``m_axi_bready``, ``apb_pready``) the early path is up to 194.5 ps shorter than the late one at SS (``tl_cmd_ready``), against at most 23.5 ps at every other output. Hold through the SS or TT model and setup through the FF model therefore read optimistic there. The block's own sign-off meets the budgets on both sides at every corner.
+- A Liberty arc carries one clock to output. SS and TT carry the late path and FF the early one. At the five ready outputs that are masked by the synchronized reset (``bp_req_ready``, ``tl_cmd_ready``, ``m_axi_rready``, ``m_axi_bready``, ``apb_pready``) the early path was up to 194.5 ps shorter than the late one at SS (``tl_cmd_ready``, run r16), against at most 23.5 ps at every other output. Hold through the SS or TT model and setup through the FF model therefore read optimistic there. The block's own sign-off meets the budgets on both sides at every corner.
 - ``scan_en`` and the unread inputs ``m_axi_bresp[0]`` and ``m_axi_rresp[0]`` have no timing arc.
 
-``make check-views`` times each model in a wrapper with the block's port budgets and compares every port's setup and hold slack with the sign-off's own slack of that port at the same corner. The budgets' reference register is replaced there by the sign-off's mean arrival, which the sign-off derates and credits for the common clock path while a model cannot, so the check allows a model up to 20 ps more slack than the sign-off and up to 100 ps less. Outputs are judged on setup in SS and TT and on hold in FF. Run r16 gave, as the model's slack less the sign-off's in ps:
+``make check-views`` times each model in a wrapper with the block's port budgets and compares every port's setup and hold slack with the sign-off's own slack of that port at the same corner. The budgets' reference register is replaced there by the sign-off's mean arrival, which the sign-off derates and credits for the common clock path while a model cannot, so the check allows a model up to 20 ps more slack than the sign-off and up to 100 ps less. Outputs are judged on setup in SS and TT and on hold in FF. Run r26 gave, as the model's slack less the sign-off's in ps:
 
 ======== ================= ================= ============================== ==============================
 corner   setup at inputs   hold at inputs    clock to output, setup         clock to output, hold
 ======== ================= ================= ============================== ==============================
-SS       -85.6 to +15.5    +2.6 to +15.6     -56.1 to -19.2                 -35.3 to +130.8 (not judged)
-TT       +2.2 to +9.9      -5.8 to +7.8      -43.4 to -14.3                 -23.8 to +101.5 (not judged)
-FF       +1.5 to +7.3      -27.4 to +5.0     -27.1 to +99.3 (not judged)    -27.7 to -1.8
+SS       -94.2 to +14.3    +2.4 to +22.4     -49.1 to -19.2                 -28.3 to +86.7 (not judged)
+TT       -75.8 to +9.8     +1.7 to +13.6     -38.6 to -14.3                 -18.3 to +73.1 (not judged)
+FF       -65.0 to +6.8     +1.1 to +8.8      -22.1 to +67.2 (not judged)    -26.2 to -2.0
 ======== ================= ================= ============================== ==============================
 
-The largest optimism of a judged item is 15.6 ps, for hold at ``tl_cmd_beats[3]`` at SS, and the largest pessimism 85.6 ps, for setup at ``apb_paddr[5]`` at SS, where the sign-off lists the port only at endpoints that are not its worst. The unjudged sides are the ready outputs named above. Two things leave the models slightly optimistic at the inputs: they take an ideal slope at each input, and the wrapper's early and late arrival of the reference register missed the sign-off's by about 8 ps at SS.
+The check fails on one item: hold at the inputs at SS, where the SS model reads up to 22.4 ps more slack than the sign-off, at ``m_axi_rdata[169]``, over the 20 ps that the check allows. The top must therefore not time input hold with the SS model. Hold is judged with the FF model, which stays within 8.8 ps. The largest pessimism is 94.2 ps, for setup at ``apb_paddr[5]`` at SS. The unjudged sides are the ready outputs named above. Two things leave the models slightly optimistic at the inputs: they take an ideal slope at each input, and the wrapper's early and late arrival of the reference register differs from the sign-off's by a few ps.
 
 Constraints of the modes
 ------------------------

@@ -151,3 +151,11 @@ What failed and what is open
 - ``make clock-figures`` failed on the final database (STA-0130 at line 16 of ``6_final.sdc``, and STA-1648 on cell names of the sign-off's SPEF), so the clock figures of every tree pin at every corner, the SRAM clock pins and the gating checks were not read on r26.
 - DRT-1231 stopped one repair step in each ECO pass at the same pin; its cause inside the router was not found.
 - The run was not made from an empty build folder, so it is not release 1.0.
+- ``make check-views`` failed on one item, so ``make signoff`` ended with ``signoff: a check failed``. Every LEF, band, supply, ``pg_pin`` and SDC item passed, but the SS model reads input hold up to 22.4 ps more optimistic than the sign-off (at ``m_axi_rdata[169]``), over the 20 ps that the check allows::
+
+      FAIL SS hold at inputs: 663 ports, model minus sign-off slack +2.4 to +22.4 ps, largest +22.4 ps at m_axi_rdata[169] (tolerance -100 to +20 ps); 0 timed by sign-off only
+      VIEWS FAIL: 1 problems
+
+  In r16 the same item read +15.6 ps. The FF model, which the integration note names for hold, stays within +8.8 ps. The cause (the model's ideal input slope and the reference register's arrival) was not looked into further.
+- The project's other checks passed on the final database: ``check-cells``, ``check-floorplan``, the four-state simulation, the scan shift simulation (16 chains; chains 0 and 7 invert), ``check-bands``, ``check-clock`` (port-register offsets at SS, TT and FF), the APB register unit bench and ``check-copies``.
+- The top-level trial on r26's views (``make top-trial``) was started but had routed 40% of its wires after 29 min when the session ended, so its figures are not recorded.

@@ -66,6 +66,7 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 ## Open items
 
 - The RTL comparison of the sign-off stands in `signoff/pending` as a fault of the command (random runs that differ in power-up state only). The eight AXI address and length bits behind it are registers that carry constants; driving them as constants in the RTL would remove eight flops and the difference, but needs a new synthesis and so a rebuild.
+- `make check-views` fails on one item of r26's views: the SS timing model reads input hold up to 22.4 ps more optimistic than the sign-off (`m_axi_rdata[169]`, tolerance 20 ps). The FF model, which the integration note names for hold, is within 8.8 ps. The top-level trial was not run to its end on r26's views.
 - Release 1.0 is not made. It needs one `make signoff` from an empty build folder, which by r26's stage times takes about ten hours on this machine (synthesis to global route about 1 h 45 min, routing 4 h 34 min, the ECO stage's two passes about 1 h 50 min alone, finishing 19 min, the sign-off command about 57 min, the views 41 min), over the six hours that one session allows. The router's two full passes are the largest part.
 - The ECO router stops a repair step with DRT-1231 on the scan-enable pins of two unchanged flops whose pins cross the window edge of offset -1; the stage drops that step's remaining batch and goes on (runs r24 and r26). The cause inside the router was not found.
 - `make clock-figures` fails on the final database: the final stage's SDC names the port budgets' reference register in a form that the session does not find (STA-0130), and the sign-off's parasitics name cells that the session does not find (STA-1648). Its figures for r26 are therefore not read; r24's on r23's routed database stand in the design review.

@@ -210,12 +210,14 @@ signoff: final
 # sign-off's parasitics of each corner, and those of the SRAM clock pins and
 # inputs and of the clock-gating checks. Run after the sign-off command.
 SIGNOFF_PARASITICS := $(PROJECT_DIR)/build/signoff/basilisk_prs/parasitics
+SIGNOFF_DATABASE := $(PROJECT_DIR)/build/signoff/basilisk_prs/layout/final.odb
 clock-figures:
 	@for run in slow:SS typical:TT fast:FF; do \
 	  IFS=: read -r corner name <<< "$$run"; \
 	  test -s $(SIGNOFF_PARASITICS)/$$name.spef || { echo "clock-figures: no $$name parasitics"; exit 1; }; \
+	  test -s $(SIGNOFF_DATABASE) || { echo "clock-figures: no sign-off database"; exit 1; }; \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/clock_signoff.tcl RUN_LOG_NAME_STEM=9_clock_$$corner CORNERS=$$corner \
-	    CLOCK_REPORT_DB=6_final.odb CLOCK_REPORT_SDC=6_final.sdc CLOCK_REPORT_SPEF=$(SIGNOFF_PARASITICS)/$$name.spef || exit 1; \
+	    CLOCK_REPORT_DB=$(SIGNOFF_DATABASE) CLOCK_REPORT_SDC=6_final.sdc CLOCK_REPORT_SPEF=$(SIGNOFF_PARASITICS)/$$name.spef || exit 1; \
 	done
 
 check-floorplan:

@@ -1,12 +1,13 @@
-# The sign-off's parasitics may name nets with another divider
+# The sign-off's parasitics name the hierarchy with another divider, so the
+# divider is changed only while they are read. The SDC's pin names need the
+# database's own divider.
 if {$::env(CLOCK_REPORT_SPEF) eq ""} {
   error "clock_signoff: no parasitics given"
 }
-set divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(CLOCK_REPORT_SPEF)] 1]
-if {$divider eq ""} {
+set ::divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(CLOCK_REPORT_SPEF)] 1]
+if {$::divider eq ""} {
   error "clock_signoff: no divider in $::env(CLOCK_REPORT_SPEF)"
 }
-sta::set_path_divider $divider
 
 # Port budgets take their reference register from the clock arrivals that the
 # session has when the SDC is read, and clock_report.tcl reads the SDC ahead
@@ -17,14 +18,55 @@ rename read_spef prs_read_spef
 rename read_sdc prs_read_sdc
 proc read_spef {args} {
   if {!$::prs_parasitics} {
+    sta::set_path_divider $::divider
     prs_read_spef {*}$args
+    sta::set_path_divider /
     set ::prs_parasitics 1
+    # Drivers of nets without loads (the tree's dummy loads, unread inputs)
+    # have no parasitics and do not count.
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+      error "clock_signoff: unparsed annotation report"
+    }
+    set loaded {}
+    foreach line [split $annotation \n] {
+      set name [string trim $line]
+      if {$name eq "" || [string match "Found *" $name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+        set pin [sta::get_port_pin [get_ports $name]]
+      }
+      if {$pin eq ""} {
+        error "clock_signoff: unparsed annotation line: $line"
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        lappend loaded $name
+      }
+    }
+    puts "clock_signoff: $unannotated drivers without parasitics and $partial with part of them,\
+          [llength $loaded] of them with loads"
+    if {[llength $loaded] > 0} {
+      error "clock_signoff: loaded nets without full parasitics: [lrange $loaded 0 4]"
+    }
   }
 }
 proc read_sdc {args} {
   read_spef $::env(CLOCK_REPORT_SPEF)
   prs_read_sdc {*}$args
 }
+
+# The sign-off's parasitics name nets as its own copy of the final database
+# does, whose names carry no escaped dividers, so that copy is read here.
+# clock_report.tcl then finds the design loaded.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CLOCK_REPORT_DB)
 
 source [file join [file dirname [info script]] clock_report.tcl]
 

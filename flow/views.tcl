@@ -18,12 +18,28 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # A model must not carry the driving cell that the SDC puts on every input,
 # because the top drives the ports with its own cells. It would add about
 # 25 ps to every arc from the clock port.
+# The SDC's calls are kept for the reference registers' arrivals below.
+set ::prs_drivers {}
+set ::prs_derates {}
 if { $view == "model" } {
   rename set_driving_cell prs_set_driving_cell
-  proc set_driving_cell { args } { }
+  proc set_driving_cell { args } {
+    lappend ::prs_drivers $args
+  }
+  rename set_timing_derate prs_set_timing_derate
+  proc set_timing_derate { args } {
+    lappend ::prs_derates $args
+    prs_set_timing_derate {*}$args
+  }
 }
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
+if { $view == "model" } {
+  rename set_driving_cell ""
+  rename prs_set_driving_cell set_driving_cell
+  rename set_timing_derate ""
+  rename prs_set_timing_derate set_timing_derate
+}
 
 # TIMING MODEL
 # write_timing_model counts a clock's source latency into the model.
@@ -110,6 +126,24 @@ if { $view == "model" } {
                    -endpoint_path_count 1] {
       puts $stream "[get_full_name [$end pin]]\t$edge\t[$end min_max]\t[format %.5f [expr { [$end data_arrival_time] * 1e12 }]]"
     }
+  }
+  close $stream
+
+  # The port budgets' reference registers, with the SDC's driving cells and
+  # derates as the sign-off times them. check-views offsets the budgets by
+  # their early and late arrival.
+  foreach derate $::prs_derates {
+    set_timing_derate {*}$derate
+  }
+  foreach driver $::prs_drivers {
+    set_driving_cell {*}$driver
+  }
+  set stream [open $handoff/raw/basilisk_prs_$scene.reference w]
+  foreach clock $clocks {
+    set pin [lindex [at_mean_arrival $clock] 3]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    puts $stream "$clock\t[get_full_name $pin]\t[format %.5f $early]\t[format %.5f $late]"
   }
   close $stream
 }

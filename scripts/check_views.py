@@ -551,6 +551,7 @@ def plant(handoff, folder, case):
     target.mkdir(parents=True)
     for key, path in views(handoff).items():
         (target / path.name).symlink_to(path.resolve())
+    (target / "raw").symlink_to((handoff / "raw").resolve())
     return target
 
 

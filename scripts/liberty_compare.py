@@ -8,13 +8,11 @@ from pathlib import Path
 
 TOP = "basilisk_prs"
 # A model may read up to OPTIMISM_PS more slack at a port than the sign-off
-# and up to PESSIMISM_PS less. The wrapper takes the reference register's
-# early and late arrival as the mean arrival under the SDC's derates, which
-# missed the sign-off's by up to 8 ps at SS in run r16, and the models take an
-# ideal slope at each input. The sign-off also credits the clock path that
-# the reference register shares with the port's register, and lists a port
-# only at the endpoints where its path is the worst, both of which leave the
-# model below the sign-off.
+# and up to PESSIMISM_PS less. The models take an ideal slope at each input
+# and the port's wire without its driver. The sign-off also credits the clock
+# path that the reference register shares with the port's register, and
+# lists a port only at the endpoints where its path is the worst, both of
+# which leave the model below the sign-off.
 OPTIMISM_PS = 20.0
 PESSIMISM_PS = 100.0
 SESSION_SECONDS = 600
@@ -83,7 +81,7 @@ def read_facts(path):
     for line in path.read_text().splitlines():
         fields = line.split("\t")
         if fields[0] == "reference" and len(fields) == 4:
-            reference[fields[1]] = 1000 * float(fields[3])
+            reference[fields[1]] = fields[2]
         elif fields[0] == "slack" and len(fields) == 7:
             side = "setup" if fields[1] == "max" else "hold"
             slack = 1000 * float(fields[4])
@@ -99,23 +97,39 @@ def read_facts(path):
     return reference, inputs, outputs
 
 
+def read_reference(path, names):
+    """Early and late arrival in ps of each clock's reference register, from the views' session of one corner.
+
+    names maps each clock to the reference pin that the sign-off chose at
+    that corner; the views must have measured the same pin.
+    """
+    if not path.is_file():
+        raise CannotCompare(f"{path} not found")
+    arrivals = {}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise CannotCompare(f"unparsed line in {path}: {line[:80]}")
+        clock, pin, early, late = fields
+        if names.get(clock) != pin:
+            raise CannotCompare(f"{path}: reference of {clock} is {pin}, the sign-off's {names.get(clock)}")
+        arrivals[clock] = {"early": float(early), "late": float(late)}
+    missing = sorted(set(names) - set(arrivals))
+    if missing:
+        raise CannotCompare(f"{path} has no reference arrival of {' '.join(missing)}")
+    return arrivals
+
+
 def boundary_constraints(sdc_path, reference):
     """The hand-off SDC's boundary lines, each port delay moved from its reference pin to the clock.
 
     The sign-off adds the reference pin's late arrival to a -max input delay
     and its early one to a -min input delay, and the other way round for
-    output delays. The mean arrival is taken with the SDC's own derates for
-    that; the credit for the clock path that the reference pin shares with
-    the port's register cannot be taken without the block, so the wrapper's
-    slack can only be smaller than the sign-off's by it.
+    output delays. The credit for the clock path that the reference pin
+    shares with the port's register cannot be taken without the block, so
+    the wrapper's slack can only be smaller than the sign-off's by it.
     """
     text = Path(sdc_path).read_text().replace("\\\n", " ")
-    derate = {}
-    for side in ("early", "late"):
-        found = re.search(rf"^set_timing_derate -{side} ([0-9.]+)\s*$", text, re.M)
-        if found is None:
-            raise CannotCompare(f"{sdc_path} has no global {side} derate")
-        derate[side] = float(found.group(1))
     kept = []
     for line in text.splitlines():
         words = line.split()
@@ -130,7 +144,7 @@ def boundary_constraints(sdc_path, reference):
             if clock is None or clock.group(1) not in reference or ("-max" in words) == ("-min" in words):
                 raise CannotCompare(f"unparsed port delay: {line[:80]}")
             late = ("-max" in words) == (words[0] == "set_input_delay")
-            arrival = reference[clock.group(1)] * derate["late" if late else "early"]
+            arrival = reference[clock.group(1)]["late" if late else "early"]
             value = float(words[1]) + (arrival if words[0] == "set_input_delay" else -arrival)
             line = re.sub(r" -reference_pin \[get_pins \{[^}]*\}\]", "", line)
             line = f"{words[0]} {value:.4f} " + line.split(" ", 2)[2]
@@ -197,7 +211,8 @@ def compare(handoff, signoff, corners, tolerance, work, early=("FF",), kit=KIT_L
     sdc = handoff / f"{TOP}_func.sdc"
     items = []
     for corner in corners:
-        reference, signoff_inputs, signoff_outputs = read_facts(signoff / "timing" / "func" / corner / "sta.tsv")
+        names, signoff_inputs, signoff_outputs = read_facts(signoff / "timing" / "func" / corner / "sta.tsv")
+        reference = read_reference(handoff / "raw" / f"{TOP}_{corner}.reference", names)
         constraints = boundary_constraints(sdc, reference)
         # Ports without a port delay (the reset inputs under their bound, scan_en
         # under case analysis) are not timed through a model.

@@ -131,17 +131,17 @@ The sections Clock tree, Floorplan and Power grid of the specification were chan
      - The leaf limit counts sinks. Twelve gate pins load a leaf with 25.6 fF, as much as a leaf of 8 gates and 16 registers.
      - costs margin
      - Bound leaves by load, a gate counting as 4.6 registers.
-     - open: the worst leaf read 56.7 ps at SS in r15, and the worst clock pin 61.4 ps at SS in r21 (22 pins over 60 ps)
+     - open: the worst leaf read 56.7 ps at SS in r15, and the worst clock pin 61.4 ps at SS in r21 (22 pins over 60 ps) and 65.8 ps at SS on r26's final database (12 pins over 60 ps, run r27)
    * - 22
      - Clock-pin slew is reported at SS and TT at the clock tree stage only, with placement parasitics, and 56.7 ps leaves 3.3 ps at SS before routing.
      - may block sign-off
      - Build to about 50 ps at SS on placement parasitics, and report every tree pin at every corner on the routed database.
-     - open: sign-off of the rebuild; TT read 43.8 ps in r15 and 44.4 ps in r21. On r23's routed database with extraction (``make clock-figures``, run r24) every tree pin reads at most 67.2 ps at SS (25 over 60), 51.3 ps at TT and 44.9 ps at FF
+     - open: sign-off of the rebuild; TT read 43.8 ps in r15 and 44.4 ps in r21. On r23's routed database with extraction (``make clock-figures``, run r24) every tree pin reads at most 67.2 ps at SS (25 over 60), 51.3 ps at TT and 44.9 ps at FF; on r26's final database with the sign-off's parasitics (run r27) at most 65.8 ps at SS (12 over 60), 49.7 ps at TT and 42.9 ps at FF
    * - 23
      - The SRAM subtree's target was written as 80 ps ahead of the mean, and no SRAM arrival, slew or hold at FF is reported.
      - unclear
      - Stated that the tap is 80 ps ahead, so that the pins arrive about at the mean. SRAM pin figures to be added to the clock report.
-     - text; run r24 reports them on r23's routed database: the SRAM clock pins arrive 18 to 32 ps after the register mean at SS, not at it, with slew up to 29.1 ps
+     - text; run r24 reports them on r23's routed database: the SRAM clock pins arrive 18 to 32 ps after the register mean at SS, not at it, with slew up to 29.1 ps; on r26's final database (run r27) 17 to 31 ps after it
    * - 24
      - Room for five hold buffers on every macro input is planned in each channel, while the macros are clocked at the mean, and the channel width is not given in the section.
      - unclear
@@ -151,7 +151,7 @@ The sections Clock tree, Floorplan and Power grid of the specification were chan
      - The planned derate on the uncommon clock path was about 20 ps, where one third shared of 360 ps gives 24 ps, and r15's worst 37.8 ps is near r12's 40 ps.
      - costs margin
      - Planned figures corrected (330 to 425 ps, about 24 ps). A trunk clustered by unit, with a target for the common share.
-     - open: median share 0.24 in r15 and 0.25 in r21, at SS
+     - open: median share 0.24 in r15, 0.25 in r21 and 0.23 on r26's final database (run r27), at SS
    * - 26
      - 9,163 hold buffers at the clock tree stage, nearly all on scan inputs of chains stitched before the tree.
      - costs area and routing
@@ -161,7 +161,7 @@ The sections Clock tree, Floorplan and Power grid of the specification were chan
      - Copying a gate of 856 registers into 36 copies spreads one enable net over 157 um, with each copy clocked about 55 ps ahead of its registers.
      - costs margin
      - Report the worst clock-gating setup slack at SS, and copy the enable register per cluster where it is short.
-     - ``make clock-figures``; run r24 reads +74.3 ps at SS on r23's routed database, so no copy was made
+     - ``make clock-figures``; runs r24 and r27 read +74.3 ps at SS on r23's routed database and r26's final database, so no copy was made
    * - 28
      - The section did not say whether port delays count from the ideal clock or from the tree.
      - unclear
@@ -171,7 +171,7 @@ The sections Clock tree, Floorplan and Power grid of the specification were chan
      - No FF figure is reported at the clock tree stage, while hold and the port-register bound apply at FF.
      - unclear
      - Add FF to the clock report.
-     - ``make clock-figures`` on the routed database (run r24); the clock tree stage still reports SS and TT only
+     - ``make clock-figures`` on the routed database (run r24) and on the final database with the sign-off's parasitics (run r27); the clock tree stage still reports SS and TT only
    * - 30
      - The comparison table mixed a worst path with means, r08 with r12, and the clock tree stage with sign-off.
      - unclear

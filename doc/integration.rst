@@ -70,7 +70,7 @@ Rules for the top:
 - Over the block the top puts its own wires on M7 inside the bands only. Outside them M7 carries the block's straps and signal wires, and M1 to M6 and M8 are the block's.
 - M7 runs vertically at a pitch of 0.064 um, with its first track 0.016 um from the block's origin. The block must be placed at an x that is a whole number of M7 pitches from the top's own M7 grid origin, so that the band tracks are the top's tracks. Then all 1,372 tracks can be used.
 
-Run r16's top-level trial (``make top-trial``) placed one block in a top at 10.048 um and routed a wire on every top track inside the bands, 1,372 in all, with no violation and every wire on M7 inside its band.
+The top-level trial (``make top-trial``) places one block in a top at 10.048 um and routes a wire on every top track inside the bands. On r12's views (run r16) and on r26's (run r27) it routed all 1,372 wires with no violation and every wire on M7 inside its band, and every port met its budget through the models at SS, TT and FF (worst setup +61.5 ps at ``scan_out[7]`` at SS, worst hold +11.3 ps at ``m_axi_rdata[194]`` at FF, run r27).
 
 Orientation
 -----------
@@ -173,17 +173,17 @@ Things the top must know about them:
 - A Liberty arc carries one clock to output. SS and TT carry the late path and FF the early one. At the five ready outputs that are masked by the synchronized reset (``bp_req_ready``, ``tl_cmd_ready``, ``m_axi_rready``, ``m_axi_bready``, ``apb_pready``) the early path was up to 194.5 ps shorter than the late one at SS (``tl_cmd_ready``, run r16), against at most 23.5 ps at every other output. Hold through the SS or TT model and setup through the FF model therefore read optimistic there. The block's own sign-off meets the budgets on both sides at every corner.
 - ``scan_en`` and the unread inputs ``m_axi_bresp[0]`` and ``m_axi_rresp[0]`` have no timing arc.
 
-``make check-views`` times each model in a wrapper with the block's port budgets and compares every port's setup and hold slack with the sign-off's own slack of that port at the same corner. The budgets' reference register is replaced there by the sign-off's mean arrival, which the sign-off derates and credits for the common clock path while a model cannot, so the check allows a model up to 20 ps more slack than the sign-off and up to 100 ps less. Outputs are judged on setup in SS and TT and on hold in FF. Run r26 gave, as the model's slack less the sign-off's in ps:
+``make check-views`` times each model in a wrapper with the block's port budgets and compares every port's setup and hold slack with the sign-off's own slack of that port at the same corner. The budgets' reference register is replaced there by its early and late arrival, which the views stage measures with the SDC's driving cells and derates, as the sign-off times it. The check allows a model up to 20 ps more slack than the sign-off and up to 100 ps less. Outputs are judged on setup in SS and TT and on hold in FF. Run r27 gave on r26's views, as the model's slack less the sign-off's in ps:
 
 ======== ================= ================= ============================== ==============================
 corner   setup at inputs   hold at inputs    clock to output, setup         clock to output, hold
 ======== ================= ================= ============================== ==============================
-SS       -94.2 to +14.3    +2.4 to +22.4     -49.1 to -19.2                 -28.3 to +86.7 (not judged)
-TT       -75.8 to +9.8     +1.7 to +13.6     -38.6 to -14.3                 -18.3 to +73.1 (not judged)
-FF       -65.0 to +6.8     +1.1 to +8.8      -22.1 to +67.2 (not judged)    -26.2 to -2.0
+SS       -96.7 to +5.5     -0.2 to +13.6     -57.9 to -21.7                 -37.1 to +77.9 (not judged)
+TT       -77.6 to +3.7     -2.3 to +7.6      -44.6 to -16.0                 -24.3 to +67.0 (not judged)
+FF       -66.2 to +2.7     -2.9 to +4.7      -26.3 to +63.1 (not judged)    -30.4 to -3.2
 ======== ================= ================= ============================== ==============================
 
-The check fails on one item: hold at the inputs at SS, where the SS model reads up to 22.4 ps more slack than the sign-off, at ``m_axi_rdata[169]``, over the 20 ps that the check allows. The top must therefore not time input hold with the SS model. Hold is judged with the FF model, which stays within 8.8 ps. The largest pessimism is 94.2 ps, for setup at ``apb_paddr[5]`` at SS. The unjudged sides are the ready outputs named above. Two things leave the models slightly optimistic at the inputs: they take an ideal slope at each input, and the wrapper's early and late arrival of the reference register differs from the sign-off's by a few ps.
+Every judged item passes. The largest optimism is 13.6 ps, for hold at ``m_axi_rdata[169]`` at SS, and comes from the model taking an ideal slope at the port and the port's wire without its driver. The largest pessimism is 96.7 ps, for setup at ``apb_paddr[5]`` at SS. The unjudged sides are the ready outputs named above. Until run r27 the wrapper took the mean arrival times the derates for the reference register, which gave every ``clk`` port 8.8 ps at SS that the sign-off does not give, and the SS input hold of r26's views then read 22.4 ps optimistic.
 
 Constraints of the modes
 ------------------------

@@ -204,8 +204,8 @@ target              fails on                                       planted fault
                     left unpaired, a kept register bit without     ``accept``, a netlist without one copy      netlist (run r19)
                     a flop of its own in the synthesized netlist   flop
 ``check-views``     hand-off views that disagree: the LEF, the     an M7 obstruction in a band, a missing      pass on r12's views
-                    netlist and the SS, TT and FF models with      pin, the slow model as the fast one, a pin  (run r16)
-                    other port bits, an M7 shape inside a band     without supplies, a func SDC without its
+                    netlist and the SS, TT and FF models with      pin, the slow model as the fast one, a pin  (run r16) and on
+                    other port bits, an M7 shape inside a band     without supplies, a func SDC without its    r26's (run r27)
                     of the floorplan, a signal pin without         case analysis, a setup 200 ps short
                     supplies, an SDC without its mode's budgets,
                     a model off the sign-off's port timing by

@@ -8,7 +8,7 @@ The picture is the final database of run r26, drawn by `make picture`: the ten m
 
 ## Status
 
-The block is **not signed off**. Run r26 (`runs/r26_rebuild_signoff.rst`) took the rebuild from its routed database through the ECO stage, finishing and `make signoff`, and the sign-off command's verdict is SIGNOFF OPEN: every check passes but the RTL comparison's random runs, which report eight outputs as different in cycle 0 only. Those outputs come from registers without reset that carry constants, so the difference is one of power-up state, which the command says it does not judge; the item stands in `signoff/pending` with a reason that starts with `tool:`, and the top-level bench on the final netlist stands in for it. Release 1.0 is not made: it needs one `make signoff` from an empty build folder, which takes about ten hours on this machine by r26's stage times (see Open items).
+The block is **not signed off**. Run r26 (`runs/r26_rebuild_signoff.rst`) took the rebuild from its routed database through the ECO stage, finishing and `make signoff`, and the sign-off command's verdict is SIGNOFF OPEN: every check passes but the RTL comparison's random runs, which report eight outputs as different in cycle 0 only. Those outputs come from registers without reset that carry constants, so the difference is one of power-up state, which the command says it does not judge; the item stands in `signoff/pending` with a reason that starts with `tool:`, and the top-level bench on the final netlist stands in for it. Release 1.0 is not made: it needs one `make signoff` from an empty build folder, which takes about ten hours on this machine by r26's stage times (see Open items). Run r27 (`runs/r27_views_clocks.rst`) read the clock tree's figures on r26's final database, compared the hand-off models with the sign-off again, ran the top-level trial and ran the RTL comparison again, with no layout stage.
 
 The rebuild changed, against r12, the floorplan (macro gaps derived from the pin shapes), the clock structure (one tree with copied clock gates), the supply grid's ties and stacks, the RC estimates (fitted to OpenRCX), the router's steps, the RTL (the dead spill slot removed, select registers copied per bank) and the ECO stage (one scripted stage in two passes instead of four rounds that named instances).
 
@@ -18,7 +18,7 @@ The rebuild changed, against r12, the floorplan (macro gaps derived from the pin
 | hold at FF | met | met in both modes: +9.73 ps at FF (`u_pack/g_beat[3].g_word[5].word[13]` to `word[18]`, a scan hop), +14.81 ps at TT, +24.35 ps at SS; pulse width and minimum period met | r26 sign-off, `6c7ffc1` |
 | shift mode | met | setup +526.57 ps at SS, +646.79 ps at TT, +708.32 ps at FF; hold as in func | r26 sign-off, `6c7ffc1` |
 | clock at the port registers | within 5% of the period of the mean | met: 28.9 ps at SS (limit 46.9); skew over the `clk` registers 63.1 ps, mean insertion delay 362.9 ps at SS | r26 sign-off, `6c7ffc1` |
-| clock-pin slew | at most 60 ps at TT | 26.2 ps at the register clock pins, 0 of 17,660 over 60 (r12: 66.1 ps, 2 pins over) | r26 sign-off, `6c7ffc1` |
+| clock-pin slew | at most 60 ps at TT | 26.2 ps at the register clock pins, 0 of 17,660 over 60 (r12: 66.1 ps, 2 pins over); 49.7 ps at TT and 65.8 ps at SS (12 clock-gate pins over 60) over every register, gate and SRAM clock pin | r26 sign-off, `6c7ffc1`; r27 `make clock-figures` |
 | spill of a 2:1 tile | at most 300 cycles | 293 | bench `test=workload`, r26 sign-off |
 | refill of a 2:1 tile | at most 300 cycles | 291 | bench `test=workload`, r26 sign-off |
 | spill of a raw tile | at most 600 cycles | 557 | bench `test=workload`, r26 sign-off |
@@ -38,6 +38,7 @@ The rebuild changed, against r12, the floorplan (macro gaps derived from the pin
 | LVS | clean | clean (the kit has no LVS deck: metal and vias traced to every pin) | r26 sign-off |
 | antennas | clean | not judged (the kit has no antenna rules); `check_antennas` found none in either ECO pass | r26 |
 | electrical | SDC and Liberty limits | met at every corner (13 of 13 items) | r26 sign-off |
+| hand-off views | usable at the top | LEF with the four M7 bands free, models at SS, TT and FF within -96.7 to +13.6 ps of the sign-off's port slacks (`make check-views` passes); the top-level trial routed 1,372 wires on M7 through the bands with no violation and met every port budget through the models | r27 on r26's views |
 
 The planned 50,000 instances were an estimate; the specification now carries the synthesized size.
 
@@ -51,9 +52,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/basilisk_prs.toml --only lock,design,bench,mutants,coverage` beside the flow through placement with its constraint, macro and supply checks, then `signoff run --early` on the placed database and the floorplan and scan check with its self-test. `.ci/run` links `build/` to an empty folder of its own under `/var/cache/basilisk/ci`, so CI builds every stage from nothing. On a clean clone of `e02a76e` with an empty HOME it took 21 min 48 s: synthesis 202 s, floorplan 161 s and placement 707 s, while the function groups ran beside them (design 7 s, bench 50 s, coverage 57 s, mutants 209 s), then the early sign-off and the floorplan check with its self-test. An earlier run on `1ba6a9b`, beside the rebuild's global route, took 26 min 48 s. CI stays over its 20-minute aim, because the flow to placement alone takes about 18 minutes, most of it in timing-driven global placement (8 of placement's 12 to 13 minutes at the flow's 4 threads).
+It runs `signoff run signoff/basilisk_prs.toml --only lock,design,bench,mutants,coverage` beside the flow through placement with its constraint, macro and supply checks, then `signoff run --early` on the placed database and the floorplan and scan check with its self-test. `.ci/run` links `build/` to an empty folder of its own under `/var/cache/basilisk/ci`, so CI builds every stage from nothing. On a clean clone of `e02a76e` with an empty HOME it took 21 min 48 s: synthesis 202 s, floorplan 161 s and placement 707 s, while the function groups ran beside them (design 7 s, bench 50 s, coverage 57 s, mutants 209 s), then the early sign-off and the floorplan check with its self-test. An earlier run on `1ba6a9b`, beside the rebuild's global route, took 26 min 48 s, and one on `b956e1f`, beside the views' sessions of run r27, 35 min 48 s. CI stays over its 20-minute aim, because the flow to placement alone takes about 18 minutes, most of it in timing-driven global placement (8 of placement's 12 to 13 minutes at the flow's 4 threads).
 
-Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`, `cts` (clock tree, with its figures at SS and TT in the logs `4_2_clock_slow` and `4_2_clock_typical`), `grt` (global routing), `route` (detailed routing: two full passes and stepped repair passes in one session), `eco` (one stage on the routed database: extraction, the edit session at SS, TT and FF, and the router's steps), `eco-check` (the ECO stage's second pass on its own routed result), `final`, `views` (hand-off views), `signoff` (every stage to GDS, the sign-off command and the project's own checks), `model` (Murphi models), `vectors` (bench vectors from the reference model), `check-cells`, `check-cells-netlist` (the approved-list check on any netlist), `unit-apb-regs` (the APB register unit bench), `checks`, `check-copies` (the select copies proved equal to their originals, and counted in the synthesized netlist), `check-views` and `top-trial` (a top holding the abstract, outside CI and sign-off; see the integration note). `build/` is a link to a folder under `/var/cache`, made by hand; each stage reruns only when its inputs' content changes.
+Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`, `cts` (clock tree, with its figures at SS and TT in the logs `4_2_clock_slow` and `4_2_clock_typical`), `grt` (global routing), `route` (detailed routing: two full passes and stepped repair passes in one session), `eco` (one stage on the routed database: extraction, the edit session at SS, TT and FF, and the router's steps), `eco-check` (the ECO stage's second pass on its own routed result), `final`, `views` (hand-off views), `signoff` (every stage to GDS, the sign-off command and the project's own checks), `model` (Murphi models), `vectors` (bench vectors from the reference model), `check-cells`, `check-cells-netlist` (the approved-list check on any netlist), `unit-apb-regs` (the APB register unit bench), `checks`, `check-copies` (the select copies proved equal to their originals, and counted in the synthesized netlist), `check-views`, `top-trial` (a top holding the abstract, outside CI and sign-off; see the integration note) and `clock-figures` (the clock tree's figures at SS, TT and FF on the final database with the sign-off's parasitics, after `make signoff`). `build/` is a link to a folder under `/var/cache`, made by hand; each stage reruns only when its inputs' content changes.
 
 ## Contents
 
@@ -66,11 +67,10 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 ## Open items
 
 - The RTL comparison of the sign-off stands in `signoff/pending` as a fault of the command (random runs that differ in power-up state only). The eight AXI address and length bits behind it are registers that carry constants; driving them as constants in the RTL would remove eight flops and the difference, but needs a new synthesis and so a rebuild.
-- `make check-views` fails on one item of r26's views: the SS timing model reads input hold up to 22.4 ps more optimistic than the sign-off (`m_axi_rdata[169]`, tolerance 20 ps). The FF model, which the integration note names for hold, is within 8.8 ps. The top-level trial was not run to its end on r26's views.
 - Release 1.0 is not made. It needs one `make signoff` from an empty build folder, which by r26's stage times takes about ten hours on this machine (synthesis to global route about 1 h 45 min, routing 4 h 34 min, the ECO stage's two passes about 1 h 50 min alone, finishing 19 min, the sign-off command about 57 min, the views 41 min), over the six hours that one session allows. The router's two full passes are the largest part.
 - The ECO router stops a repair step with DRT-1231 on the scan-enable pins of two unchanged flops whose pins cross the window edge of offset -1; the stage drops that step's remaining batch and goes on (runs r24 and r26). The cause inside the router was not found.
-- `make clock-figures` fails on the final database: the final stage's SDC names the port budgets' reference register in a form that the session does not find (STA-0130), and the sign-off's parasitics name cells that the session does not find (STA-1648). Its figures for r26 are therefore not read; r24's on r23's routed database stand in the design review.
-- Clock tree, from the review of the specification's Clock tree section (design review rows 19 to 36): the common share of data paths stays near a quarter; the clock tree stage inserts about 5,700 hold buffers, nearly all on scan inputs of chains stitched before the tree; the leaf limit counts sinks, not load; the clock tree stage reports SS and TT only.
+- The clock tree is not built to 60 ps of clock-pin slew at SS: on r26's final database 12 clock-gate copies on one leaf net read 62.7 to 65.8 ps at SS (run r27). The sign-off's limit at TT is met with every pin under 49.7 ps. 33 clock buffers of the final database drive nets without a load and were not removed.
+- Clock tree, from the review of the specification's Clock tree section (design review rows 19 to 36): the common share of data paths stays near a quarter; the clock tree stage inserts about 5,700 hold buffers, nearly all on scan inputs of chains stitched before the tree; the leaf limit counts sinks, not load; the clock tree stage reports SS and TT only (`make clock-figures` reports all three corners on the final database).
 - Two global routes of one database differed by up to 461 ps at single endpoints in r13, for a cause not found.
 - The select registers are copied once per bank, not once per beat group, because each bank's multiplexer feeds two groups and a multiplexer per group cost 1,881 cells in a trial synthesis (Basilisk-PRS microarchitecture note, section Select copies). No placement region keeps a rotator's cells together.
 - The top-level bench does not reach the tail of the status loss window (73 `clk` cycles, 68.44 ns; the latest loss its stimulus produces is 65.3 ns after the transfer). The APB register unit bench reaches it (run r25).

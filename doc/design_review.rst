@@ -131,7 +131,7 @@ The sections Clock tree, Floorplan and Power grid of the specification were chan
      - The leaf limit counts sinks. Twelve gate pins load a leaf with 25.6 fF, as much as a leaf of 8 gates and 16 registers.
      - costs margin
      - Bound leaves by load, a gate counting as 4.6 registers.
-     - open: the worst leaf read 56.7 ps at SS in r15, and the worst clock pin 61.4 ps at SS in r21 (22 pins over 60 ps) and 65.8 ps at SS on r26's final database (12 pins over 60 ps, run r27)
+     - open: the worst leaf read 56.7 ps at SS in r15, and the worst clock pin 61.4 ps at SS in r21 (22 pins over 60 ps) and 65.8 ps at SS on r26's final database (12 gate pins over 60 ps on the leaf that also drives the east SRAM subtree's root, run r27)
    * - 22
      - Clock-pin slew is reported at SS and TT at the clock tree stage only, with placement parasitics, and 56.7 ps leaves 3.3 ps at SS before routing.
      - may block sign-off

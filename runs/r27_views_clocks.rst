@@ -70,6 +70,13 @@ On the sign-off's copy, 1,116 drivers have no parasitics, none of them with a lo
 
 The report's insertion delay is the late arrival with the derates, where the sign-off gives the mean of early and late (362.9 ps at SS). The slew figure covers the registers', the clock gates' and the SRAMs' clock pins. The sign-off judges the registers' pins at TT (26.2 ps), and every pin is under 60 ps at TT and FF. At SS, 12 clock-gate pins read over 60 ps (62.7 to 65.8 ps). They are gate copies of the decompressor and the bank arbiter, all on one leaf net (``clknet_leaf_130_clk``, 13 gates on ``clkbuf_leaf_130_clk``), so the tree is not built to 60 ps at SS as the specification plans. At TT and FF the common share of the worst 300 register paths reads 0, since those paths are clock-gating checks whose capture pin is the gate's own clock pin.
 
+Both clock tree findings go back to the clock tree stage, whose database (``4_1_cts.odb``) already has them; we read it and ``4_1_cts.log`` and ran no stage:
+
+- ``clkbuf_leaf_130_clk`` (BUFx8) drives the 12 gate copies and ``sram_clkbuf_east``, the BUFx12 at the root of the east SRAMs' subtree. ``flow/cts_post.tcl`` hangs each half of the SRAM row on the tree net whose arrival lies nearest its target (``cts_post: east SRAMs behind clknet_leaf_130_clk, 320.6 ps at SS, target 325.0 ps``), and that net is a leaf that already carries a full load of gates.
+- Each unloaded buffer's input net carries the registers that the buffer drove when it was made (1 to 17 a buffer, such as ``u_tile_buf/sp_q_color[478]`` and ``u_axi_mgr/g_wb_entry[4].data[200]``). ``flow/cts_ports.tcl`` moves a late register from its buffer's output to the buffer's input (390 registers in its first round and 35 in its second), and where it moved every register of a buffer the buffer was left in the tree.
+
+Neither is fixed here, since a change to the clock tree stage needs the rebuild from that stage. The fixes are to take the SRAM subtree off a leaf (a trunk net, or a leaf with room for its load) and to remove the buffers that the port-register moves leave without a load.
+
 RTL comparison
 --------------
 
@@ -115,8 +122,8 @@ Failed or unchecked
 -------------------
 
 - The timing models still take an ideal slope at each input and the port's wire without its driver, which leaves input hold at SS up to 13.6 ps more optimistic than the sign-off. Characterizing the models with the block's assumed driver was tried and dropped.
-- 12 clock-gate pins on one leaf net read over 60 ps at SS (worst 65.8 ps). The sign-off's limit (60 ps at TT) is met; the specification's aim of 60 ps at SS is not.
-- 33 clock buffers of the final database drive nets without a load (15 free-register stage buffers and 18 buffers in the AXI manager's write-buffer gate subtrees). They serve no function and were not removed.
+- 12 clock-gate pins on one leaf net read over 60 ps at SS (worst 65.8 ps), because the east SRAM subtree hangs on the same leaf. The sign-off's limit (60 ps at TT) is met; the specification's aim of 60 ps at SS is not.
+- 33 clock buffers of the final database drive nets without a load (15 free-register stage buffers and 18 buffers in the AXI manager's write-buffer gate subtrees), left by the port-register step's moves. They serve no function and were not removed.
 - The RTL comparison's random runs fail as in r26 (a fault of the command, pending).
 - No layout stage ran, and the sign-off command ran only its ``rtl`` check, so the sign-off figures are r26's.
 - The reference arrivals add about 7 min to each model session, and ``make signoff`` runs the views after the sign-off command, so a full run takes about 20 min longer.

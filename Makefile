@@ -65,7 +65,7 @@ synth: $(if $(PLATFORM_DIR),,tech)
 # their objects. The floorplan's SDC is therefore the project's own file as
 # synthesis read it, whose patterns find the rebuilt flops by name.
 floorplan: synth
-	$(call staged,floorplan,$(RESULTS)/2_floorplan.odb,flow/floorplan.py flow/scan_replace.tcl flow/pdn.tcl, \
+	$(call staged,floorplan,$(RESULTS)/2_floorplan.odb,flow/floorplan.py flow/scan_replace.tcl flow/pdn.tcl flow/layer_rc.tcl, \
 	  FLOORPLAN,synth, \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/floorplan.py RUN_LOG_NAME_STEM=2_0_plan && \
 	  $(ORFS) do-2_1_floorplan && \
@@ -83,7 +83,7 @@ place: floorplan
 # The clock figures are reported at SS and at TT, where the sign-off judges
 # clock-pin slew, each in a session of its own.
 cts: place
-	$(call staged,cts,$(RESULTS)/4_cts.odb,flow/cts_pre.tcl flow/cts_post.tcl flow/cts_ports.tcl flow/clock_report.tcl, \
+	$(call staged,cts,$(RESULTS)/4_cts.odb,flow/cts_pre.tcl flow/cts_post.tcl flow/cts_ports.tcl flow/lvt_tree.tcl flow/clock_report.tcl, \
 	  CLOCK TREE,place, \
 	  $(ORFS) do-cts SKIP_REPORT_METRICS=1 && \
 	  for corner in slow typical; do \

@@ -46,10 +46,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so their delays take 10% at every corner.
+# The SRAM macros have a typical view only, so their delays and their setup
+# and hold checks take 10% at every corner. A hold check takes the early
+# factor, so both check factors are 1.10 to lengthen setup and hold alike.
 foreach macro {fakeram_256x128 fakeram7_256x32} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
 }
 
 # PORT BUDGETS
@@ -107,8 +111,10 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
 set crossing_bound 937.5
 
 # Reset inputs
-# rst_n and presetn are asynchronous and reach only the first stage of their
-# reset synchronizer, so the wire is bounded and has no hold check.
+# rst_n and presetn are asynchronous and reach the first stage of their reset
+# synchronizers, and rst_n also the gates that hold the AXI valids low in
+# reset, so the wire is bounded and has no hold check. The registers behind
+# those gates are cleared before rst_n can rise, so its release never passes.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -20,8 +20,8 @@ The plan was reviewed against the requirements before any design work, by workin
    * - 2
      - In address order, a tile of 146 uniform quads followed by 110 raw quads could not start its raw beats before cycle 146, so the spill took about 390 cycles.
      - blocks the 2:1 goals
-     - Spill and refill walk the quads in bit-reversed order. The 2:1 figures are the worse of a mixed tile and a half-uniform tile. The specification states the bound for adversarial tiles.
-     - ``test=workload``, half tile
+     - Spill and refill walk the quads in bit-reversed order. The 2:1 figures are the worst of four tiles, two of them with the raw quads last or first in walk order. The specification states the bound for such tiles, which miss the goal.
+     - ``test=workload``, half, raw-last and raw-first tiles; run r29 measured up to 398 cycles, a listed miss
    * - 3
      - With the reserved M7 band at the west die edge, current for three macros and the arbiter entered M6 only from x = 79 um, a drop of 18 to 30 mV against 14 mV.
      - blocks the IR-drop limit

@@ -125,7 +125,7 @@ reset       minimum length         notes
 ``presetn`` 8 ``pclk`` cycles      APB side
 =========== ====================== ===============================================================================
 
-What each reset does is in the interface note, section Resets. The reset inputs reach only the first stage of their synchronizer. The block bounds their wire at 937.5 ps without a hold check, and the top treats them as asynchronous in the same way.
+What each reset does is in the interface note, section Resets. The reset inputs reach the first stage of their synchronizers (``presetn`` one in each domain), and ``rst_n`` also the three gates that hold the AXI valids low in reset. The block bounds their wire at 937.5 ps without a hold check, and the top treats them as asynchronous in the same way.
 
 Scan
 ----
@@ -158,7 +158,7 @@ ports           clock     outside delay (ps)   source
 ``scan_*``      both      468.75               the sign-off configuration (half the func period, as the tester's side is not specified)
 =============== ========= ==================== =============================================
 
-The block assumes a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. Every output comes from a flip-flop and every input goes to one, with the exceptions that the interface note lists in section Conventions.
+The block assumes a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output. Every output comes from a flip-flop and every input goes to one, with the exceptions that the interface note lists in section Conventions. The AXI valids pass one gate after their register.
 
 Timing models
 -------------

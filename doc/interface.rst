@@ -8,7 +8,7 @@ Conventions
 
 Every port except the clocks, resets and scan belongs to one interface, named by its prefix. ``bp_*``, ``tl_*`` and ``m_axi_*`` are timed by ``clk``, ``apb_*`` by ``pclk``. A cycle below is a cycle of the interface's clock. Buses are little-endian: element ``k`` of width ``w`` occupies bits ``[w*k+w-1 : w*k]``.
 
-A transfer on a valid/ready pair takes place at a rising edge at which both are high. Once valid is high it stays high, with its payload unchanged, until the transfer. Every output of the block comes from a flip-flop. Each ready output is also masked by its domain's synchronized reset, so that no transfer is accepted in the first cycle of a reset. Every input goes to a flip-flop before it reaches other logic, with three exceptions: the AXI ``*ready`` inputs and ``tl_rsp_ready`` select whether the output registers load their next entry, and the APB address and controls select what ``apb_prdata`` and ``apb_pslverr`` load for the access phase.
+A transfer on a valid/ready pair takes place at a rising edge at which both are high. Once valid is high it stays high, with its payload unchanged, until the transfer. Every output of the block comes from a flip-flop, except ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_arvalid``, each of which is its register ANDed with ``rst_n``. Each ready output is also masked by its domain's synchronized reset, so that no transfer is accepted in the first cycle of a reset. Every input goes to a flip-flop before it reaches other logic, with three exceptions: the AXI ``*ready`` inputs and ``tl_rsp_ready`` select whether the output registers load their next entry, and the APB address and controls select what ``apb_prdata`` and ``apb_pslverr`` load for the access phase.
 
 Pixels, quads and samples
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -74,14 +74,14 @@ Bank conflicts
 Each buffer holds each pixel position in its own single-ported color macro, and all mask words in one mask macro. Each color macro has a write register of one entry. A request is held in the arbiter for ``c`` cycles, with
 
 - ``c = max(1, c_0, c_1, c_2, c_3, c_m)``,
-- ``c_p = R_p + max(0, W_p + H_p - 1)`` for position ``p``, where ``R_p`` and ``W_p`` count the request's reads and writes of position ``p``, and ``H_p`` is 1 when that position's write register holds a write at acceptance,
+- ``c_p = R_p + max(0, W_p + H_p - 1)`` for position ``p``, where ``R_p`` and ``W_p`` count the request's reads and writes of position ``p``, and ``H_p`` is 1 when the write register of that position in the request's buffer holds a write as the request starts,
 - ``c_m`` the number of mask-macro accesses that the request needs, one for each distinct quad of its lanes that misses the mask-line buffer, plus one for each dirty line that it evicts.
 
-Reads are served first. A write whose macro is busy waits in the write register and is written in the next cycle in which its macro is free. A read of a pixel that sits in a write register is answered from the register.
+Reads are served first. A request's newest write of each position goes into the write register of that position, and its other write of the position and the write parked there before are written in its cycles after the reads. A parked write is otherwise written in the next cycle in which the blend port accesses its position in neither buffer. When both buffers' registers of one position hold a write, which is written first is free. A read of a pixel that sits in a write register is answered from the register.
 
-The mask-line buffer holds eight quads' mask words. A line is allocated by the first read or write of its quad, replacing the oldest line (first in, first out). A dirty line is written back to the mask macro in any cycle in which no request uses that macro, or when it is evicted. A request with ``c = 1`` has no bank conflict and all its reads have ``s = 0``. For a request with ``c > 1`` every lane has ``0 <= s <= c - 1``.
+The mask-line buffer holds eight quads' mask words. A line is allocated by the first read or write of its quad, replacing the oldest line that the request does not use. The lines passed over then count as younger than every line but the new one. Lines invalidated at a hand-over keep their place in this order, and the misses of one request take lines in lane order (read lane 0, read lane 1, write lane 0, write lane 1). A dirty line is written back to the mask macro when it is evicted. In each cycle in which no request accesses a mask macro, one dirty line is written back, at the earliest in the second cycle after its last write. Which dirty line is taken is free. A request with ``c = 1`` has no bank conflict and all its reads have ``s = 0``. For a request with ``c > 1`` every lane has ``0 <= s <= c - 1``.
 
-While a request is held, one further request can be accepted into a skid register, because ready is registered. It waits there until the first is finished, and ``bp_req_ready`` is low while the skid register is full. Every lane of a request looks up the mask lines as they stand at acceptance, and its misses are allocated afterwards.
+While a request is held, one further request can be accepted into a skid register, because ready is registered. It waits there until the first is finished, and ``bp_req_ready`` is low while the skid register is full. Every lane of a request looks up the mask lines as they stand when the request starts (for a request from the skid register, once the request before it has finished), and its misses are allocated afterwards.
 
 Ordering on one pixel
 ~~~~~~~~~~~~~~~~~~~~~
@@ -120,7 +120,7 @@ tl_rsp_op            out   2     op of the command
 tl_rsp_tile          out   16    tile of the command
 tl_rsp_buf           out   1     buffer of the command
 tl_rsp_status        out   2     0 OKAY, 1 AXI error, 2 format error, 3 bad command
-tl_rsp_beats         out   10    record length in beats, header included (0 for ``CLEAR``)
+tl_rsp_beats         out   10    record length in beats, header included, 0 for ``CLEAR`` and a reserved op, the header's length for a ``REFILL`` with a format error, free after a read error
 ==================== ===== ===== ===============================================================
 
 Commands
@@ -136,7 +136,7 @@ Commands are accepted in order, start in order and complete in order: every comm
 
 After a reset both buffers are free, so the first command on each is usually a ``CLEAR`` or a ``REFILL``.
 
-A command counts as running until its work is done (its last B response, or the hand-back of its buffer), so a command whose response only waits to be taken does not count. A freed buffer keeps its content. ``tl_cmd_ready`` is low while a core reset is applied, until the configuration has been fetched after it, while ``CTRL.ENABLE`` is 0 at the core side, while four commands are waiting to start or still running, and while the command at the input is a ``SPILL`` and four spills are in flight. A spill is in flight from its acceptance until its last B response.
+A command counts from its acceptance until its response is presented on ``tl_rsp_*``, so at most five commands are unanswered. A freed buffer keeps its content. ``tl_cmd_ready`` is low while a core reset is applied, until the configuration has been fetched after it, while ``CTRL.ENABLE`` is 0 at the core side, while four commands are counted, and while the command at the input is a ``SPILL`` and four spills are in flight. A spill is in flight from its acceptance until its last B response.
 
 Commands on one tile
 ~~~~~~~~~~~~~~~~~~~~
@@ -154,12 +154,12 @@ two commands on one buffer                                they run in acceptance
 Throughput
 ~~~~~~~~~~
 
-A spill reads one quad a cycle and the AXI write channel carries one beat a cycle, so a spill that is not stalled by the L2 finishes its last W beat within ``max(256, D) + 20`` cycles of its start, where ``D`` is the number of data beats, and at most ``256 + D + 20`` for any order of record lengths. A refill is bound the same way by the R channel. At four lanes a tile of 2:1 (at most 273 beats) spills or refills within 300 cycles, and a raw tile within 600.
+A spill reads one quad a cycle and the AXI write channel carries one beat a cycle, so a spill that is not stalled by the L2 finishes its last W beat within ``256 + D + 20`` cycles of its start, where ``D`` is the number of data beats. A refill is bound the same way by the R channel. At two lanes the walk reads a quad every two cycles, and a spill or refill takes at most ``512 + D + 20`` cycles. At four lanes a raw tile spills or refills within 600 cycles. A tile of 2:1 (at most 273 beats) is held only to the bound above, 549 cycles. It takes under 300 cycles where its long records are spread along the walk, and close to 400 where they come together in walk order (run r29).
 
 Memory format
 -------------
 
-Each tile has a slot at ``BASE + t * 0x5000`` (20 KiB, enough for a raw record of 546 beats of 32 bytes). Within the slot, beats 0 and 1 are the header and data start at beat 2 (byte 64). The header is written last.
+Each tile has a slot at ``BASE + t * 0x5000`` (20 KiB, enough for a raw record of 546 beats of 32 bytes). The slot address and every address within the slot are taken modulo 2^40. Within the slot, beats 0 and 1 are the header and data start at beat 2 (byte 64). The header is written last.
 
 Quads are visited in walk order: step ``i`` (0 to 255) holds quad ``q = bitrev8(i)``, the eight bits of ``i`` in reverse order. The data is a stream of 32-bit words, word ``k`` of the stream in bits ``[32*(k%8)+31 : 32*(k%8)]`` of data beat ``k/8``. The stream holds the records of steps 0 to 255 in order, with no gap. Unused words of the last data beat are written as zero with their byte strobes low.
 
@@ -187,7 +187,7 @@ The header is 512 bits, beat 0 then beat 1, with the 2-bit class code of step ``
 AXI bursts
 ~~~~~~~~~~
 
-The block uses a single AXI ID for writes and a single one for reads, INCR bursts of full 32-byte beats, and no locked or exclusive access, so ID, size, burst and lock ports are left out. Write bursts are at most 4 beats and never cross a 128-byte boundary. A spill writes its data bursts in rising address order, then the header as one burst of two beats. Read bursts are at most 16 beats and never cross a 512-byte boundary, so no burst crosses a 4 KiB boundary. A refill first reads beats 0 to 65 of the slot (header and the first 64 data beats, which every record has), then the rest of the record as the header gives it. ``m_axi_rready`` and ``m_axi_bready`` can be low while the block is not able to take data.
+The block uses a single AXI ID for writes and a single one for reads, INCR bursts of full 32-byte beats, and no locked or exclusive access, so ID, size, burst and lock ports are left out. Write bursts are at most 4 beats and never cross a 128-byte boundary. A spill writes its data bursts in rising address order, then the header as one burst of two beats. Read bursts are at most 16 beats and never cross a 512-byte boundary, so no burst crosses a 4 KiB boundary. A refill first reads beats 0 to 65 of the slot (header and the first 64 data beats, which every record has), then the rest of the record as the header gives it. A refill reads the beats of its slot in rising order. After a format error it reads nothing beyond beat 65, and reads of beats 0 to 65 not yet issued may still be issued. ``m_axi_rready`` and ``m_axi_bready`` can be low while the block is not able to take data.
 
 AXI manager
 -----------
@@ -222,7 +222,7 @@ m_axi_rresp         in    2
 m_axi_rlast         in    1
 =================== ===== ===== ===============================================
 
-SLVERR or DECERR on any B response of a spill, or on any R beat of a refill, gives that command status 1 and sets the matching ``ERROR`` bit. A refill with a read error still takes every beat that it has requested, and issues no further read. EXOKAY is taken as OKAY.
+SLVERR or DECERR on any B response of a spill, or on any R beat of a refill, gives that command status 1 and sets the matching ``ERROR`` bit. A refill with a read error still takes every beat that it has requested, and raises ``m_axi_arvalid`` for no read address later than the third edge after the transfer of the error beat. A refill with both a read error and a format error answers status 1 and sets ``ERROR`` bit 1 only. EXOKAY is taken as OKAY.
 
 APB registers
 -------------
@@ -240,7 +240,7 @@ apb_pready       out   1
 apb_pslverr      out   1
 ================ ===== ===== ====================================
 
-Accesses take two cycles, with ``apb_pready`` high in the access phase, except while the APB logic is held in reset, when it is low. An address outside the map answers with ``apb_pslverr`` high, reads 0 and changes nothing. Writes to read-only fields are ignored. A core reset alone does not clear ``DONE_COUNT``, which goes on counting the responses sent after it. Responses sent shortly before a core reset is asserted, or while it is applied, may be missing from ``DONE_COUNT``, as given under Configuration and status crossing.
+Accesses take two cycles, with ``apb_pready`` high in the access phase, except while the APB logic is held in reset, when it is low. An address outside the map answers with ``apb_pslverr`` high, reads 0 and changes nothing. Writes to read-only fields are ignored. Bits that the table does not list read 0, and writes to them are ignored. An error is entered in ``ERROR`` and ``ERR_TILE`` when its command's response is transferred on the tiler link, and a command dropped by a core reset enters none. A core reset alone clears none of these registers, and the responses transferred before it are counted in ``DONE_COUNT`` and their errors entered, as given under Configuration and status crossing.
 
 ======= ============ ====== ======================================================== ===========
 offset  register     access fields                                                   reset
@@ -251,7 +251,8 @@ offset  register     access fields                                              
 0x00C   BASE_HI      RW     7:0 address bits 39:32                                   0
 0x010   AXI_ATTR     RW     3:0 AWCACHE, 6:4 AWPROT, 11:8 ARCACHE, 14:12 ARPROT      0x0000_0303
 0x020   STATUS       RO     1:0 owned by the blend port, 3:2 owned by an engine,     0
-                            4 commands pending, 5 configuration loaded
+                            4 a command accepted and its response not
+                            yet transferred, 5 configuration loaded
 0x024   ERROR        RW1C   0 AXI write error, 1 AXI read error, 2 format error,     0
                             3 bad command
 0x028   ERR_TILE     RO     15:0 tile of the latest error, 17:16 its op              0
@@ -262,38 +263,21 @@ offset  register     access fields                                              
 Configuration and status crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core side keeps a copy of ``CTRL``, ``BASE_LO``, ``BASE_HI`` and ``AXI_ATTR``. The APB side sends the whole set again and again by a four-phase request and acknowledge handshake, so a write reaches the core side within 12 ``pclk`` cycles after its access phase, and after any reset of either side. A command takes ``BASE`` and ``AXI_ATTR`` when it starts and keeps them to its end. Clearing ``ENABLE`` stops acceptance of new commands, and commands already accepted are finished. ``STATUS``, ``ERR_TILE`` and ``DONE_COUNT`` come back by the same kind of handshake and lag the core by up to 12 ``pclk`` cycles. No error event is lost in the crossing.
+The core side keeps a copy of ``CTRL``, ``BASE_LO``, ``BASE_HI`` and ``AXI_ATTR``. The APB side sends the whole set again and again by a four-phase request and acknowledge handshake, so a write reaches the core side within 12 ``pclk`` cycles after its access phase, and after any reset of either side. A command takes ``BASE`` and ``AXI_ATTR`` when it starts and keeps them to its end. Clearing ``ENABLE`` stops acceptance of new commands, and commands already accepted are finished. ``STATUS``, ``ERR_TILE`` and ``DONE_COUNT`` come back by the same kind of handshake and lag the core by up to 12 ``pclk`` cycles. No error event and no response count is lost in the crossing.
 
-A core reset discards the count of responses that is still on its way to the APB side. A response transferred outside an APB reset is always counted when ``rst_n`` is asserted at least the loss window after the ``clk`` edge of its transfer on the tiler link. The window is the largest whole number of ``clk`` cycles that is shorter than 7 ``pclk`` cycles less one ``clk`` cycle, 73 ``clk`` cycles (68.44 ns) at the specified clocks. A response transferred later than that, or while the core reset is applied, may be missing from ``DONE_COUNT``.
-
-The window is the longest time that a response can wait before the first synchronizer stage on the ``pclk`` side samples the request that carries it, less the time that ``rst_n`` needs to reach the core flip-flops. The longest wait comes when the response is counted at the edge where the first request after a core reset leaves without it. That request follows 32 ``clk`` cycles of settling and can rise at any phase of ``pclk``. A change of level takes two synchronizer stages and one more edge to be acted on. Each ``clk`` side phase takes at most three ``clk`` cycles, less than one ``pclk`` cycle, so the ``pclk`` side samples its result at the next ``pclk`` edge. ``rst_n`` is sampled at the first ``clk`` edge after its assertion and clears the core flip-flops at the third, more than two ``clk`` cycles later. Because ``rst_n`` acts only on ``clk`` edges, the window is rounded down to whole ``clk`` cycles.
-
-============================================================= ===== ======
-step                                                          clk   pclk
-============================================================= ===== ======
-from the transfer to the edge that counts the response        1
-from the request that leaves without it to the first stage          1
-second stage and capture, acknowledge set                           2
-request cleared on the ``clk`` side, fall sampled                   1
-second stage, acknowledge cleared                                   2
-next request sent on the ``clk`` side, rise sampled                 1
-``rst_n`` to the core flip-flops                              -2
-window                                                        -1    7
-============================================================= ===== ======
-
-In steady running every request leaves two to three ``clk`` cycles after a ``pclk`` edge, so the window is the whole ``clk`` cycles under 7 ``pclk`` cycles less 3 ``clk`` cycles, 71 ``clk`` cycles (66.56 ns) at the specified clocks. Once the first stage has sampled the request, the transfer completes even if the core reset clears the request, because the held copy has no reset and the next request waits 32 ``clk`` cycles after a core reset.
+A core reset alone does not reach the core side of the status crossing. The events that no transfer has carried yet (error bits, tile and op, and the response count) and a transfer in flight are kept, and are delivered after the reset. That side is cleared only while both resets are applied together.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. All flip-flops reset synchronously, and clock gates are open while their domain's reset is asserted.
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. All flip-flops reset synchronously, and clock gates are open while their domain's reset is asserted. After power-up both resets must be applied together, overlapping by at least 8 ``clk`` cycles, before the first command.
 
 =========== ============================ =========================================================================
 reset       minimum length               effect of this reset alone
 =========== ============================ =========================================================================
-rst_n       8 ``clk`` cycles             Every ``clk`` flip-flop returns to its reset value. Commands, responses and in-flight spills are dropped, both buffers become free with undefined content, mask lines are dropped. ``bp_req_ready``, ``tl_cmd_ready``, ``m_axi_bready`` and ``m_axi_rready`` are low from the second ``clk`` edge of the reset until at least the second edge after its release, and ``tl_rsp_valid``, ``bp_rsp_valid`` and every AXI valid from the third edge, and ``tl_cmd_ready`` stays low until the configuration has been fetched. The APB registers keep their values. The L2 port of the ``m_axi_*`` link must be reset with it, since no transaction survives.
-presetn     8 ``pclk`` cycles            Every ``pclk`` flip-flop returns to its reset value, so the registers take their reset values, ``ENABLE`` included, and these reach the core side after the reset. ``apb_pready`` is low from the second ``pclk`` edge of the reset until the second edge after its release, so an access started then is stretched, not lost. Commands already accepted finish with the configuration that they took.
-both        8 cycles of each clock       Both of the above.
+rst_n       8 ``clk`` cycles             Every ``clk`` flip-flop returns to its reset value, except the core side of the status crossing, which keeps its values. Commands, responses and in-flight spills are dropped, both buffers become free with undefined content, mask lines are dropped. ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_arvalid`` are low while ``rst_n`` is low. ``bp_req_ready``, ``tl_cmd_ready``, ``m_axi_bready`` and ``m_axi_rready`` are low from the second ``clk`` edge of the reset until at least the second edge after its release, and ``tl_rsp_valid`` and ``bp_rsp_valid`` from the third edge, and ``tl_cmd_ready`` stays low until the configuration has been fetched. A response transferred up to the third edge is counted and its error entered. The APB registers keep their values. The L2 port of the ``m_axi_*`` link must be reset with it, since no transaction survives.
+presetn     8 ``pclk`` cycles            Every ``pclk`` flip-flop returns to its reset value, so the registers take their reset values, ``ENABLE`` included, and these reach the core side after the reset. ``apb_pready`` is low from the second ``pclk`` edge of the reset until the third edge after its release, so an access started then is stretched, not lost. Commands already accepted finish with the configuration that they took.
+both        8 cycles of each clock       Both of the above, and the core side of the status crossing is cleared. The two must overlap by at least 8 ``clk`` cycles.
 =========== ============================ =========================================================================
 
 Either reset may be applied at any time, in mid-transfer on any interface and in any cycle of a crossing handshake. No port accepts a transfer while the logic behind it is in reset.

@@ -110,6 +110,8 @@ The write side holds one spill slot. It takes the slot address when a spill star
 
 After it reports a header AW, the AXI manager waits two cycles before it forms the next spill's first burst, so that ``wr_aw_enable`` already belongs to the new spill.
 
+The module also takes the raw ``rst_n`` as ``aresetn``. It masks the registers behind ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_arvalid``, and every internal use but the copy of the AW valid that times the AW transfer reads the registers themselves.
+
 =============================== ==== ========================================================================
 signal                          from meaning
 =============================== ==== ========================================================================
@@ -194,4 +196,4 @@ Table rules: an entry is written when a ``SPILL`` is accepted and freed by the B
 APB registers
 -------------
 
-``prs_apb_regs`` owns the ``apb_*`` ports and both handshakes, and has ``pclk``, ``preset``, ``clk`` and ``reset``. Its core-side outputs are ``cfg_loaded``, ``cfg_enable``, ``cfg_base`` and ``cfg_attr``. ``cfg_loaded`` falls with ``reset`` and rises when the first configuration after it has been taken. Its core-side inputs are the ``st_*`` and ``ev_*`` signals above.
+``prs_apb_regs`` owns the ``apb_*`` ports and both handshakes, and has ``pclk``, ``preset``, ``clk``, ``reset`` and ``preset_core`` (``presetn`` synchronized to ``clk``). Its core-side status send is cleared only while ``reset`` and ``preset_core`` are both high. Its core-side outputs are ``cfg_loaded``, ``cfg_enable``, ``cfg_base`` and ``cfg_attr``. ``cfg_loaded`` falls with ``reset`` and rises when the first configuration after it has been taken. Its core-side inputs are the ``st_*`` and ``ev_*`` signals above.

@@ -81,9 +81,9 @@ edge  registered
 
 Cycle 2 holds the macro's clock to output, the buffer select in the macro channel, the position select of each lane, the write-register bypass and the wire to the west edge. Cycle 1 holds the conflict count, the mask-line lookup and the wire from the west edge to the macro pins. The arbiter keeps a one-entry skid register behind the input flops, because ready is registered and one request can arrive after a conflicting one.
 
-A request is held for ``c`` cycles, the accesses of its busiest macro, as the interface note gives. Each color macro has a write register of one entry, so quad-ordered traffic with a read-to-write lag still runs at two pixels a cycle: the writes of one request go into the registers while the reads use the macros, and are written in the next cycle in which their macros are free.
+A request is held for ``c`` cycles, the accesses of its busiest macro, as the interface note gives. Each color macro has a write register of one entry, so quad-ordered traffic with a read-to-write lag still runs at two pixels a cycle, because a request's newest write of each position waits in its register while the reads use the macros.
 
-The mask macro would need four accesses a cycle at the full blend rate. The arbiter therefore keeps eight mask lines (buffer, quad, 32-bit mask word, dirty bit), allocated first in first out. Eight lines cover the two quads of a request and the lag between a quad's read and its write in quad-ordered traffic. Dirty lines are written back in idle cycles of the mask macro or on eviction. Before a buffer leaves the blend port, its accepted requests are finished, its color write registers are written and its mask lines are written back and invalidated.
+The mask macro would need four accesses a cycle at the full blend rate. The arbiter therefore keeps eight mask lines (buffer, quad, 32-bit mask word, dirty bit). Eight lines cover the two quads of a request and the lag between a quad's read and its write in quad-ordered traffic. Dirty lines are written back in idle cycles of the mask macro or on eviction. Before a buffer leaves the blend port, its accepted requests are finished, its color write registers are written and its mask lines are written back and invalidated.
 
 Spill path
 ----------
@@ -123,9 +123,9 @@ Clocks, resets and test
 
 The minimum reset length is 8 cycles of the reset's own clock: two for the synchronizer, one for the synchronous reset to act, and margin for a clock gate that must open first. Neither reset needs the other clock, because the handshakes between the domains are four-phase and return to idle from either side.
 
-Configuration passes from ``pclk`` to ``clk`` and status back by four-phase request and acknowledge handshakes through two-flop synchronizers, with the data held stable while the request is up. The APB side repeats the configuration transfer continuously, so the core side fetches it again after its own reset with no extra state. The core side takes ``BASE`` and ``AXI_ATTR`` at the start of each command. Error events accumulate on the core side until a status transfer carries them, so none is lost.
+Configuration passes from ``pclk`` to ``clk`` and status back by four-phase request and acknowledge handshakes through two-flop synchronizers, with the data held stable while the request is up. The APB side repeats the configuration transfer continuously, so the core side fetches it again after its own reset with no extra state. The core side takes ``BASE`` and ``AXI_ATTR`` at the start of each command. Error events and the response count accumulate on the core side until a status transfer carries them. That side, and a transfer in flight, are cleared only while both resets are applied together, so a core reset alone loses no event. The core side sees ``presetn`` through a synchronizer of its own for this clear.
 
-``rst_n`` is also ARESETn of the AXI link. The integration must reset the L2 port with it, since no transaction survives a core reset.
+``rst_n`` is also ARESETn of the AXI link. The integration must reset the L2 port with it, since no transaction survives a core reset. The AXI reset rule wants the manager's valids low from the assertion of ARESETn, so each of ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_arvalid`` is its register ANDed with the raw ``rst_n``. The register is cleared by the synchronized reset two edges later, well before the release.
 
 Clock gates (``prs_clock_gate``, an ``ICGx2_ASAP7_75t_L`` with ``SE`` on ``scan_en``) sit on the compressor, packer, unpacker, decompressor, the AXI data buffers and the mask-line buffer. Full scan uses 16 chains, 15 on ``clk`` and one on ``pclk``, so no chain crosses a clock and no lockup latch is needed. The flops are swapped for ``SDFHx*`` by an OpenDB script after the floorplan and stitched by location after global placement, because the kit's ``scan_replace`` crashes. No chain ends on a synchronizer's first stage. The layout flow reads the SDC with ``scan_en`` free, so that the port gets an input buffer and a buffer tree and the shift paths get hold repair. The sign-off modes hold it by case analysis, at 0 in func and 1 in shift.
 
@@ -213,7 +213,7 @@ Placement and global route time the block on estimated wires and the routed bloc
 Throughput
 ----------
 
-A raw tile is 256 records of 17 words, 544 beats, plus the 2-beat header. A tile that compresses 2:1 has at most 273 beats. AXI moves one beat a cycle, so with the streaming packer and the bit-reversed order a spill or refill takes about the larger of 256 cycles and its beat count, plus a pipeline latency of about 20 cycles. For a tile whose long records all come last in walk order the time approaches 256 plus the beat count, because the walk cannot run ahead of the packer by more than its FIFO.
+A raw tile is 256 records of 17 words, 544 beats, plus the 2-beat header. A tile that compresses 2:1 has at most 273 beats. AXI moves one beat a cycle and the walk one quad a cycle, so a spill or refill takes at least the larger of 256 cycles and its beat count, and the pipeline adds about 20 cycles. Where long records come together in walk order, the walk cannot run ahead of the packer by more than its FIFO, and the time grows toward 256 cycles plus the data beats plus that latency. The interface note gives this sum as the bound for any order of record lengths.
 
 The bench's workload run measures four figures with an L2 model that has no wait states, returns the first read beat 8 cycles after its address and each B 4 cycles after a burst's last beat. Each figure starts when the command is accepted or gets its buffer, whichever is later.
 
@@ -226,7 +226,20 @@ figure                       ends                                               
 ``refill_raw_cycles``        as above, raw tile                                 600
 ============================ ================================================== =======
 
-The 2:1 figures are the worse of two tiles: one with classes mixed quad by quad, and one whose upper half is uniform while the lower half has 110 raw and 18 uniform quads. That tile is 273 beats. With all 128 lower quads raw it would be 306 beats, which no design at one beat a cycle can move in 300 cycles, and it would not be a 2:1 tile.
+The 2:1 figures are the worst of four tiles: one with classes mixed quad by quad, one whose upper half is uniform while the lower half has 110 raw and 18 uniform quads, and two of 146 uniform and 110 raw quads whose raw quads come last (walk steps 146 to 255) or first (steps 0 to 109) in walk order. Each is 273 beats. With all 128 lower quads raw it would be 306 beats, which no design at one beat a cycle can move in 300 cycles, and it would not be a 2:1 tile.
+
+The 2:1 goal of 300 cycles is missed. Run r29 measured:
+
+============ ====================== ======================
+tile         spill (cycles)         refill (cycles)
+============ ====================== ======================
+mixed        293                    290
+half         287                    291
+raw last     394                    391
+raw first    388                    398
+============ ====================== ======================
+
+With the raw quads last, their 234 beats cannot start before walk step 146. With them first, the spill's walk waits behind the packer's three-record FIFO while the raw beats leave, and the refill's R channel delivers the raw records before the 146 uniform quads, which then take a write cycle each. Any fixed walk order has such tiles. Meeting 300 cycles for every 2:1 tile needs the long records early. The spill would have to know each quad's class before reading it, which nothing in the block records, since the macros give one quad a cycle and the class is found from the samples. The refill could take it from the header, but only with a second read stream into the unpacker. Neither is in this design.
 
 Choices
 -------
@@ -235,7 +248,7 @@ Choices
 choice                             reason
 ================================== ======================================================================
 4-bit deltas, record of 10 words   keeps base-plus-delta under half of raw
-mask-line buffer of 8 lines, FIFO   two quads a request plus the read-to-write lag of quad-ordered traffic
+mask-line buffer of 8 lines        two quads a request plus the read-to-write lag of quad-ordered traffic
 write bursts of 4 beats            the AXI manager issues a burst once its beats are held, so its FIFO stays at about six beats
 read bursts of 16 beats            fewer addresses; reads need no data before the address
 in-flight table of 4 entries       the compare sits in one cycle with the read-address decision

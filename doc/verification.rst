@@ -25,11 +25,11 @@ The scoreboard follows the block through its ports:
 
 - **Buffers.** A shadow of each buffer is updated by every accepted blend write, set to zero by a ``CLEAR`` and to the source record by a ``REFILL``. Each buffer's owner is tracked from ``bp_buf_owned``: a fall hands the buffer to the oldest command queued on it, a rise hands it back. A spill takes its snapshot of the shadow when it takes the buffer.
 - **Blend port.** Each accepted request gets its cycle count ``c`` from the interface formula and each read lane a window of edges in which its valid must come. Data, covered and pending bits are compared with the shadow as it was before the request's own writes. Responses must come in request order.
-- **Arbiter state.** Write registers, mask lines, their dirty state and line order are modelled exactly from reset. Where the interface leaves a detail open the bench keeps a lower and an upper bound instead: two lines allocated by one request, an eviction of a line that the same request uses, a hand-over (lines invalidated), or a dirty line that may have been written back in a free cycle. A quad not used since the reset always misses, and after enough free cycles no line is dirty, so the bounds stay tight.
-- **AXI.** Each write burst is matched to the spill of its slot, each read burst to the refill of its slot. Burst lengths, 128-byte and 512-byte boundaries, burst order, header last, ``AxCACHE`` and ``AxPROT``, every W beat and strobe against the slot image, and every R beat against the record that the refill must return are checked. The ordering rules on one tile are checked at each address: no read of a slot before every B of an older spill of the tile, no write before the last read beat of an older refill, no write before the last B of an older spill. After a refill's first error beat no read address may be presented. An ``ARVALID`` that rises at the edge of the error beat is allowed, because the block cannot have seen the error when it set it and may not withdraw it.
+- **Arbiter state.** Write registers, mask lines, their dirty state and line order are modelled from reset. The bench keeps a lower and an upper bound instead of the exact state after two lines allocated by one request, a miss while the oldest line is one that the request uses, a hand-over (lines invalidated), or a dirty line that may have been written back in a free cycle. A quad not used since the reset always misses, and after enough free cycles no line is dirty, so the bounds stay tight.
+- **AXI.** Each write burst is matched to the spill of its slot, each read burst to the refill of its slot. Burst lengths, 128-byte and 512-byte boundaries, burst order, header last, ``AxCACHE`` and ``AxPROT``, every W beat and strobe against the slot image, and every R beat against the record that the refill must return are checked. The ordering rules on one tile are checked at each address: no read of a slot before every B of an older spill of the tile, no write before the last read beat of an older refill, no write before the last B of an older spill. After a refill's first error beat the bench fails an ``ARVALID`` of that refill that rises after the edge of the beat. The interface note allows a rise up to the third edge after it, so this check is stricter than the note.
 - **Configuration.** Every value the APB registers have held is kept with the time its write completed. A command may use any value from the last one that has surely crossed (12 ``pclk`` cycles and two ``clk`` cycles) to the newest, and must keep the one it took for every burst.
-- **Status.** After the crossing time ``STATUS``, ``ERROR``, ``ERR_TILE`` and ``DONE_COUNT`` must equal the bench's values. Polled reads are also checked while events cross: ``ERR_TILE`` must hold the op and tile of one error response (or its reset value), never the tile of one and the op of another, and ``DONE_COUNT`` must lie between the responses sent a crossing time and two ``pclk`` cycles before the read and those sent by its end. The count starts at the last ``presetn``. A response sent within that window before ``presetn``, or while it is applied, may or may not be counted, so it only widens the bound. The same holds for a response sent less than the loss window of the interface note (73 ``clk`` cycles after its transfer at the specified clocks) before ``rst_n`` falls, or while ``rst_n`` is low, because the core reset may discard its count. A read with no response in flight settles the count, so a counted optional response cannot hide a later loss. Every response after the release of ``rst_n`` must be counted.
-- **Resets.** From the third edge of a reset to the third edge after it, every ready and valid of the domain must be low. At the third edge of ``rst_n`` the bench drops its commands, reads and AXI bursts, frees both buffers and marks the slots of unfinished spills as unknown.
+- **Status.** After the crossing time ``STATUS``, ``ERROR``, ``ERR_TILE`` and ``DONE_COUNT`` must equal the bench's values. Polled reads are also checked while events cross: ``ERR_TILE`` must hold the op and tile of one error response (or its reset value), never the tile of one and the op of another, and ``DONE_COUNT`` must lie between the responses sent a crossing time and two ``pclk`` cycles before the read and those sent by its end. The count starts at the last ``presetn``. A response sent within that window before ``presetn``, or while it is applied, may or may not be counted, so it only widens the bound. A core reset drops no count: a response transferred before ``rst_n`` falls, or at one of the first three edges of the reset, must be counted, and its error entered, by 30 ``pclk`` cycles after ``tl_cmd_ready`` rises again. A read with no response in flight settles the count. Every response after the release of ``rst_n`` must be counted.
+- **Resets.** From the third edge of a reset to the third edge after it, every ready and valid of the domain must be low. ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_arvalid`` must also be low 0.05 of a ``clk`` cycle after each fall of ``rst_n`` and at every edge while it is low, and stay low after the release until a command is accepted. At the third edge of ``rst_n`` the bench drops its commands, reads and AXI bursts, frees both buffers and marks the slots of unfinished spills as unknown.
 - **Commands.** Responses come in acceptance order with the expected op, tile, buffer, status and beats. No command is accepted while ``ENABLE`` is surely 0 at the core side, no fifth command while four are running, no fifth ``SPILL`` while four are in flight.
 
 Each run has two watchdogs: a limit of 400 us of simulated time, and a stop after 30,000 cycles without a transfer while traffic is outstanding.
@@ -63,7 +63,7 @@ All runs together take about 6.3 s on Verilator (measured by the sign-off's benc
      - drives and checks
      - covers
    * - ``test=workload``
-     - Refill, read back, spill and refill again the raw, mixed and half tiles, with blend traffic on the other buffer, then four ping-pong rounds of blended tiles. Prints the four figures and fails on one over its goal.
+     - Refill, read back, spill and refill again the raw, mixed and half tiles, with blend traffic on the other buffer, then four ping-pong rounds of blended tiles. The 2:1 tiles also include two of 146 uniform and 110 raw quads (273 beats), with the raw quads at walk steps 146 to 255 (``raw_last``) and 0 to 109 (``raw_first``). Prints each tile's spill and refill time and the four figures, each 2:1 figure the worst of the mixed, half, ``raw_last`` and ``raw_first`` tiles. It fails on a raw figure over 600 cycles. The 2:1 goal is judged by the sign-off's goal check from the figure lines.
      - throughput, findings 1, 2, 13 and 18
    * - ``test=classes``
      - Each case refilled from its slot and read back, then spilled and checked beat by beat. The same cases written through the blend port, the 66-beat record of a cleared buffer, and tiles of one class each.
@@ -81,10 +81,10 @@ All runs together take about 6.3 s on Verilator (measured by the sign-off's benc
      - Reset values, every field, read-only fields, unmapped addresses, ``STATUS`` with a command pending, a BASE change between commands and during a spill, ``ENABLE`` cleared during traffic, RW1C, ``ERR_TILE`` and ``DONE_COUNT``. Then a spill error and a reserved-op error released 1 to 91 cycles apart (16 steps of 6 cycles, longer than a status transfer) under polled ``ERR_TILE`` and ``DONE_COUNT`` reads, and 96 reserved ops back to back, so error events meet the cycle in which status is sent.
      - APB registers and the crossing
    * - ``test=reset``
-     - ``rst_n`` alone in mid-burst on W, mid-refill and mid-blend, ``presetn`` alone with a spill running and an APB write started in the reset, and both together, each at 8 cycles of its clock, with an access on every port from the first cycle after. ``DONE_COUNT`` is read a crossing time after each ``presetn`` case and starts again from 0. A last ``rst_n`` alone follows a response at once, and the count must then hold every earlier response since ``presetn`` and every later one.
+     - ``rst_n`` alone in mid-burst on W, mid-refill and mid-blend, ``rst_n`` falling 0.1, 0.45 or 0.9 of a cycle after an edge while a spill's AW and W wait on a low ``m_axi_awready`` and while a refill's AR waits on a low ``m_axi_arready``, ``presetn`` alone with a spill running and an APB write started in the reset, and both together, each at 8 cycles of its clock, with an access on every port from the first cycle after. ``DONE_COUNT`` is read a crossing time after each ``presetn`` case and starts again from 0. A last ``rst_n`` alone follows a response at once, and the count must then hold every earlier response since ``presetn`` and every later one.
      - resets, finding 4
    * - ``test=reset_sweep``
-     - A new ``BASE_LO``, then ``rst_n``, ``presetn`` or both after 0 to 127 ``clk`` cycles or 0 to 13 ``pclk`` cycles, then a refill that must use it. ``DONE_COUNT`` is polled after each refill, so a reset that meets a status transfer may lose only the responses that the status bound leaves open. Two loops follow: ``rst_n`` 0 to 127 cycles after a response, and a held response taken at each of the 64 ``clk`` edges of one handshake round with ``rst_n`` 74 cycles later (the response must be counted) and 69 cycles later (the latest real losses).
+     - A new ``BASE_LO``, then ``rst_n``, ``presetn`` or both after 0 to 127 ``clk`` cycles or 0 to 13 ``pclk`` cycles, then a refill that must use it. ``DONE_COUNT`` is polled after each refill, so a reset that meets a status transfer may lose only the responses that the status bound leaves open. A spill whose header B answers SLVERR follows, with ``rst_n`` first sampled low from 2 edges before to 80 edges after the transfer of its response. After each reset ``ERROR`` must read 1 and ``ERR_TILE`` the spill's op and tile, and ``DONE_COUNT`` must hold the response. A response dropped by the reset must enter nothing. Two loops follow: ``rst_n`` 0 to 127 cycles after a response, and a held response taken at each of the 64 ``clk`` edges of one handshake round with ``rst_n`` 74 or 69 cycles later. Every response must be counted.
      - resets in every cycle of a crossing
    * - ``test=sequencer``
      - The six bench cases of the sequencer model's counterexamples, including the sweeps over the header B of a spill and over the last R beat of a refill.
@@ -114,9 +114,8 @@ Readings of the interface
 
 The bench takes the readings below, which the interface note now states, and keeps a bound where it cannot know more.
 
-- Every lane of a request looks up the mask lines as they stand at acceptance, and the misses are allocated afterwards.
+- Every lane of a request looks up the mask lines as they stand when the request starts, and the misses are allocated afterwards.
 - After a conflicting request starts, one further request may be accepted in the next cycle. A request may be accepted while the one before it waits, but never while two wait.
-- A command counts as running until its work is seen to be done (its last B, or ``bp_buf_owned`` rising), so one that only waits for its response to be taken does not count against the four.
 - A freed buffer keeps its content, so a second spill of it writes the same record.
 - Only the strobed words of a slot are defined. A refill's beats are compared on those words.
 
@@ -185,13 +184,13 @@ target              fails on                                       planted fault
                     wide-metal spacing, pin sides, routing         and SI pins open, the upper mask macro      r15); r12's final
                     layers, M7 bands, scan chains                  moved onto the lower one                    database fails macro
                                                                                                                spacing (1,757 shapes)
-``fourstate-sim``   a control output unknown after a reset, or a   no reset on ``m_axi_awvalid``               pass at ``65da2f6``, in r12 and
-                    payload unknown while its valid is high                                                    on the RTL of r13a
-``unit-apb-regs``   ``DONE_COUNT`` not wrapping to 0 after 65,535  a 17-bit ``done_count``, the first request  pass on the RTL of
-                    (the APB register unit bench), a response      after a core reset one ``clk`` cycle early, ``3ddb9d7`` (run r25)
-                    lost later than the status loss window before  a window one ``clk`` cycle short
-                    ``rst_n`` falls, a latest loss more than one
-                    sweep step short of that window
+``fourstate-sim``   a control output unknown after a reset, or a   no reset on the register behind             pass at ``65da2f6``, in r12 and
+                    payload unknown while its valid is high        ``m_axi_awvalid``                           on the RTL of r13a
+``unit-apb-regs``   ``DONE_COUNT`` not wrapping to 0 after 65,535  a 17-bit ``done_count``; pending error bits pass on the RTL of run
+                    (the APB register unit bench), an event        cleared by the core reset again             r29
+                    (count, error bits, tile or op) lost across
+                    a core reset at any of 6,592 reset times
+                    around its transfer
 ``scan-shift-sim``  a chain that drops or corrupts a bit           a cut scan input, an open scan enable       16 of 16 chains on r12
 ``check-bands``     a block shape on M7 inside a reserved band     an M7 wire and a supply strap in bands      clean on r12
 ``check-clock``     port registers (of the ``bp_``, ``tl_``,       an unparsed report line, a register moved   pass on r12 (``scan_*``
@@ -218,5 +217,6 @@ Not covered
 -----------
 
 - Scan chains, which have their own simulation.
+- The limit of four counted commands. The bench counts a command only until its work is seen to be done (its last B, or ``bp_buf_owned`` rising), so it would not catch a command accepted while four are counted and one of them only waits for its response to be taken.
+- The write registers where the bench's model differs from the interface note. The bench takes a lone write to a free macro as written at once, and a parked write as written during any request of the other buffer. For a read and a write of a position right after a lone write to it, or after a request of the other buffer to that position while a write is parked, it gives ``c`` one cycle lower than the note.
 - An L2 that commits writes of one ID out of order, because the bench L2 keeps AXI order; the rule that keeps two spills of one tile apart is checked directly at each write address instead.
-- The tail of the status loss window at the block's ports. The latest loss that the top-level bench produces is 65.3 ns after the transfer, against a window of 68.44 ns, because the worst case needs a response within 31 cycles of the release of ``rst_n``, which only a reserved op can give. The APB register unit bench drives the response event itself and reaches the worst case. It releases ``rst_n`` at each of the 32 ``clk`` edges of three ``pclk`` cycles, sends one response that is counted at the edge where the first request then leaves, and asserts ``rst_n`` again 60 to 100 ``clk`` cycles after the transfer, in steps of a quarter cycle set an eighth of a cycle off the edges. In run r25 the latest loss was 68.32 ns after the transfer and every response from 68.55 ns on was counted, so the boundary lies within the one step around the window, as the bench requires. It places the response at that worst edge only, runs at the specified clock periods only, and models no metastability of ``rst_n``.

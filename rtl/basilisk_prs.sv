@@ -95,6 +95,15 @@ module basilisk_prs #(
     .reset      (preset)
   );
 
+  // The core side sees presetn only to clear its status send at power-up
+  logic preset_core;
+
+  prs_reset_sync u_reset_apb_core (
+    .clk        (clk),
+    .reset_n_in (presetn),
+    .reset      (preset_core)
+  );
+
   // CONFIGURATION AND STATUS
   logic         cfg_loaded;
   logic         cfg_enable;
@@ -409,6 +418,7 @@ module basilisk_prs #(
   prs_axi_mgr u_axi_mgr (
     .clk           (clk),
     .reset         (reset),
+    .aresetn       (rst_n),
     .scan_en       (scan_en),
     .m_axi_awvalid (m_axi_awvalid),
     .m_axi_awready (m_axi_awready),
@@ -475,6 +485,7 @@ module basilisk_prs #(
     .apb_pslverr   (apb_pslverr),
     .clk           (clk),
     .reset         (reset),
+    .preset_core   (preset_core),
     .cfg_loaded    (cfg_loaded),
     .cfg_enable    (cfg_enable),
     .cfg_base      (cfg_base),

@@ -13,6 +13,7 @@ module prs_apb_regs (
 
   input  logic        clk,
   input  logic        reset,
+  input  logic        preset_core,        // presetn synchronized to clk
   output logic        cfg_loaded,
   output logic        cfg_enable,
   output logic [39:12] cfg_base,
@@ -219,9 +220,12 @@ module prs_apb_regs (
   end
 
   // STATUS SEND (clk)
-  // After a core reset the first request waits 32 cycles. A request cut short
-  // by the reset may still be caught by the pclk synchronizer, and its held
-  // copy must stay stable until that capture is over.
+  // Only the two resets together clear this side, so a core reset alone keeps
+  // the events that no transfer has carried yet and lets a transfer in flight
+  // finish. After the clear the first request waits 32 cycles, since a
+  // request cut short may still be caught by the pclk synchronizer, and its
+  // held copy must stay stable until that capture is over.
+  logic        status_reset;
   logic        status_ack_sync;
   logic [4:0]  settle;
   logic        settled;
@@ -240,11 +244,12 @@ module prs_apb_regs (
     .q   (status_ack_sync)
   );
 
+  assign status_reset = reset & preset_core;
   assign settled = (settle == 5'd31);
   assign status_send = settled && !status_req && !status_ack_sync;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (status_reset) begin
       settle <= '0;
       status_req <= 1'b0;
       error_pending <= 1'b0;
@@ -281,7 +286,7 @@ module prs_apb_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && status_send) begin
+    if (!status_reset && status_send) begin
       status_hold_levels <= {cfg_loaded, st_pending, st_own_engine, st_own_blend};
       status_hold_error <= error_pending;
       status_hold_bits <= error_bits;

@@ -2,6 +2,7 @@
 module prs_axi_mgr (
   input  logic         clk,
   input  logic         reset,
+  input  logic         aresetn,
   input  logic         scan_en,
 
   output logic         m_axi_awvalid,
@@ -72,6 +73,18 @@ module prs_axi_mgr (
     end
     return moved;
   endfunction
+
+  // VALIDS IN RESET
+  // The AXI reset rule holds every valid low while ARESETn is low, from its
+  // fall, so the raw rst_n masks them. The registers behind them are cleared
+  // by the synchronized reset before rst_n can rise again.
+  logic awvalid_q;
+  logic wvalid_q;
+  logic arvalid_q;
+
+  assign m_axi_awvalid = awvalid_q & aresetn;
+  assign m_axi_wvalid = wvalid_q & aresetn;
+  assign m_axi_arvalid = arvalid_q & aresetn;
 
   // PORT INPUT REGISTERS
   logic awready_q;
@@ -231,7 +244,7 @@ module prs_axi_mgr (
   end
 
   assign form_data = full_burst | data_end[1] | data_end[2] | data_end[3];
-  assign form_allowed = spill_active & wr_aw_enable & !closing & !settle & !m_axi_awvalid;
+  assign form_allowed = spill_active & wr_aw_enable & !closing & !settle & !awvalid_q;
   assign form_header = form_allowed & header_at[0] & present[1];
   assign form = form_header | (form_allowed & form_data);
   assign form_beats = header_at[0] ? 3'd2 : data_beats;
@@ -299,17 +312,17 @@ module prs_axi_mgr (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      m_axi_awvalid <= 1'b0;
+      awvalid_q <= 1'b0;
     end else if (form) begin
-      m_axi_awvalid <= 1'b1;
+      awvalid_q <= 1'b1;
     end else if (m_axi_awready) begin
-      m_axi_awvalid <= 1'b0;
+      awvalid_q <= 1'b0;
     end
   end
 
   // The payload follows the candidate while no address is waiting, to keep form off its enables.
   always_ff @(posedge clk) begin
-    if (!m_axi_awvalid) begin
+    if (!awvalid_q) begin
       m_axi_awaddr <= header_at[0] ? {slot_current, 12'h000} : {data_page, data_offset, 5'b00000};
       m_axi_awlen <= {5'b00000, form_beats - 3'd1};
       m_axi_awcache <= attr_current[3:0];
@@ -338,7 +351,7 @@ module prs_axi_mgr (
   assign formed_beats = form ? form_beats : 3'd0;
   assign w_candidate = (wb_pending != 3'd0) | form;
   assign w_candidate_last = (wb_pending != 3'd0) ? |(wb_fifo_last & wb_rd) : (form_beats == 3'd1);
-  assign w_take = !m_axi_wvalid | m_axi_wready;
+  assign w_take = !wvalid_q | m_axi_wready;
   assign w_load = w_candidate & w_take;
 
   always_comb begin
@@ -357,7 +370,7 @@ module prs_axi_mgr (
       wb_total <= '0;
       wb_unformed <= '0;
       wb_pending <= '0;
-      m_axi_wvalid <= 1'b0;
+      wvalid_q <= 1'b0;
     end else begin
       if (wb_push) begin
         wb_wr <= rotate(wb_wr, 1);
@@ -371,8 +384,8 @@ module prs_axi_mgr (
         wb_total <= wb_total + {2'b00, wb_push};
         wb_pending <= wb_pending + formed_beats;
       end
-      if (!m_axi_wvalid || m_axi_wready) begin
-        m_axi_wvalid <= w_candidate;
+      if (!wvalid_q || m_axi_wready) begin
+        wvalid_q <= w_candidate;
       end
     end
   end
@@ -427,16 +440,16 @@ module prs_axi_mgr (
 
   assign rl_full = (rl_wr_ptr[2:0] == rl_rd_ptr[2:0]) & (rl_wr_ptr[3] != rl_rd_ptr[3]);
   assign rl_outstanding = rl_wr_ptr != rl_rd_ptr;
-  assign rd_ready = !m_axi_arvalid & !rl_full;
+  assign rd_ready = !arvalid_q & !rl_full;
   assign rd_accept = rd_valid & rd_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      m_axi_arvalid <= 1'b0;
+      arvalid_q <= 1'b0;
     end else if (rd_accept) begin
-      m_axi_arvalid <= 1'b1;
+      arvalid_q <= 1'b1;
     end else if (m_axi_arready) begin
-      m_axi_arvalid <= 1'b0;
+      arvalid_q <= 1'b0;
     end
   end
 

@@ -735,7 +735,8 @@ module prs_seq #(
   end
 
   // STATUS AND EVENTS
-  // Events one cycle after the response transfer
+  // Events one cycle after the response transfer. The copies have no reset,
+  // so a transfer at the edge that starts a core reset still counts.
   logic rsp_valid_d;
   logic rsp_ready_q;
   logic [1:0] rsp_op_d;
@@ -743,13 +744,8 @@ module prs_seq #(
   logic [1:0] rsp_status_d;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      rsp_valid_d <= 1'b0;
-      rsp_ready_q <= 1'b0;
-    end else begin
-      rsp_valid_d <= tl_rsp_valid;
-      rsp_ready_q <= tl_rsp_ready;
-    end
+    rsp_valid_d <= tl_rsp_valid;
+    rsp_ready_q <= tl_rsp_ready;
     rsp_op_d <= tl_rsp_op;
     rsp_tile_d <= tl_rsp_tile;
     rsp_status_d <= tl_rsp_status;

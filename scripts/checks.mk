@@ -22,11 +22,11 @@ checks-selftest: fourstate-sim-selftest scan-shift-sim-selftest check-bands-self
 fourstate-sim:
 	python3 scripts/fourstate_sim.py --build $(CHECKS_BUILD)/fourstate
 
-# The planted copy of prs_axi_mgr.sv has no reset on m_axi_awvalid.
+# The planted copy of prs_axi_mgr.sv has no reset on the register behind m_axi_awvalid.
 FOURSTATE_FAULT := $(CHECKS_BUILD)/fourstate_fault
 fourstate-sim-selftest:
 	@mkdir -p $(FOURSTATE_FAULT)
-	sed '/^ *if (reset) begin$$/{n;/^ *m_axi_awvalid <= 1.b0;$$/d}' rtl/prs_axi_mgr.sv > $(FOURSTATE_FAULT)/prs_axi_mgr.sv
+	sed '/^ *if (reset) begin$$/{n;/^ *awvalid_q <= 1.b0;$$/d}' rtl/prs_axi_mgr.sv > $(FOURSTATE_FAULT)/prs_axi_mgr.sv
 	test "$$(diff rtl/prs_axi_mgr.sv $(FOURSTATE_FAULT)/prs_axi_mgr.sv | grep -c '^<')" = 1
 	@status=0; python3 scripts/fourstate_sim.py --build $(FOURSTATE_FAULT)/run \
 	  --replace $(FOURSTATE_FAULT)/prs_axi_mgr.sv > $(FOURSTATE_FAULT)/check.log 2>&1 || status=$$?; \
@@ -179,9 +179,9 @@ check-views-selftest:
 
 # APB REGISTER UNIT BENCH
 # Icarus runs tb/unit/prs_apb_regs_tb.sv on rtl/prs_apb_regs.sv, rtl/prs_sync.sv
-# and rtl/prs_reset_sync.sv. The bench sweeps the fall of rst_n after a response
-# across the status loss window and ends with DONE_COUNT taken twice through
-# its wrap.
+# and rtl/prs_reset_sync.sv. The bench sweeps the fall of rst_n across an error
+# response, and no event may be lost, then ends with DONE_COUNT taken twice
+# through its wrap.
 UNIT_APB_REGS := $(CHECKS_BUILD)/unit_apb_regs
 UNIT_APB_REGS_SOURCES := rtl/prs_apb_regs.sv rtl/prs_sync.sv rtl/prs_reset_sync.sv
 
@@ -192,7 +192,7 @@ define run_unit_apb_regs
 	@mkdir -p $(1)
 	iverilog -g2012 -o $(1)/bench.vvp -s prs_apb_regs_tb tb/unit/prs_apb_regs_tb.sv $(2)
 	@status=0; timeout 600 vvp -n $(1)/bench.vvp $(3) > $(1)/bench.log 2>&1 || status=$$?; \
-	grep -E '^(ERROR|PASS|FAIL|status loss)' $(1)/bench.log || true; \
+	grep -E '^(ERROR|PASS|FAIL|status sweep)' $(1)/bench.log || true; \
 	if [ $$status -ne 0 ]; then echo "unit-apb-regs: vvp exit status $$status"; fi; \
 	echo $$status > $(1)/status
 endef
@@ -202,15 +202,13 @@ unit-apb-regs:
 	@test "$$(cat $(UNIT_APB_REGS)/status)" = 0 && grep -qx 'PASS prs_apb_regs_tb' $(UNIT_APB_REGS)/bench.log && \
 	  ! grep -q '^ERROR' $(UNIT_APB_REGS)/bench.log || { echo "unit-apb-regs: failed"; exit 1; }
 
-# Three planted faults, each caught by its own check. The copy of
+# Two planted faults, each caught by its own check. The copy of
 # prs_apb_regs.sv in wrap/ counts DONE_COUNT in 17 bits, so the count reads
-# 0x10000 where it must wrap to 0. The copy in settle/ sends the first request
-# after a core reset one clk cycle early, so the latest loss falls more than
-# one sweep step short of the window. The last run takes the RTL as it is with
-# a window one clk cycle short (67.5 ns), which the latest losses overrun.
+# 0x10000 where it must wrap to 0. The copy in reset/ clears the pending error
+# bits while the core reset is applied, so error bits are lost across it.
 UNIT_APB_REGS_FAULT := $(CHECKS_BUILD)/unit_apb_regs_fault
 unit-apb-regs-selftest:
-	@mkdir -p $(UNIT_APB_REGS_FAULT)/wrap $(UNIT_APB_REGS_FAULT)/settle
+	@mkdir -p $(UNIT_APB_REGS_FAULT)/wrap $(UNIT_APB_REGS_FAULT)/reset
 	sed 's/^  logic \[15:0\] done_count;$$/  logic [16:0] done_count;/' rtl/prs_apb_regs.sv > $(UNIT_APB_REGS_FAULT)/wrap/prs_apb_regs.sv
 	test "$$(diff rtl/prs_apb_regs.sv $(UNIT_APB_REGS_FAULT)/wrap/prs_apb_regs.sv | grep -c '^<')" = 1
 	$(call run_unit_apb_regs,$(UNIT_APB_REGS_FAULT)/wrap/run,$(UNIT_APB_REGS_FAULT)/wrap/prs_apb_regs.sv rtl/prs_sync.sv rtl/prs_reset_sync.sv)
@@ -218,19 +216,14 @@ unit-apb-regs-selftest:
 	@grep -q '^ERROR read 02c gave 00010000 error 0, expected 00000000 ' $(UNIT_APB_REGS_FAULT)/wrap/run/bench.log && \
 	  grep -q '^FAIL prs_apb_regs_tb' $(UNIT_APB_REGS_FAULT)/wrap/run/bench.log || \
 	  { echo "unit-apb-regs-selftest: the missing wrap was not reported"; exit 1; }
-	sed "s/^  assign settled = (settle == 5'd31);\$$/  assign settled = (settle == 5'd30);/" rtl/prs_apb_regs.sv > $(UNIT_APB_REGS_FAULT)/settle/prs_apb_regs.sv
-	test "$$(diff rtl/prs_apb_regs.sv $(UNIT_APB_REGS_FAULT)/settle/prs_apb_regs.sv | grep -c '^<')" = 1
-	$(call run_unit_apb_regs,$(UNIT_APB_REGS_FAULT)/settle/run,$(UNIT_APB_REGS_FAULT)/settle/prs_apb_regs.sv rtl/prs_sync.sv rtl/prs_reset_sync.sv)
-	@test "$$(cat $(UNIT_APB_REGS_FAULT)/settle/run/status)" = 0 || { echo "unit-apb-regs-selftest: the bench did not finish"; exit 1; }
-	@grep -q '^ERROR latest status loss 67.383 ns, more than one step short of the window 68.438 ns' $(UNIT_APB_REGS_FAULT)/settle/run/bench.log && \
-	  grep -q '^FAIL prs_apb_regs_tb' $(UNIT_APB_REGS_FAULT)/settle/run/bench.log || \
-	  { echo "unit-apb-regs-selftest: the short loss window was not reported"; exit 1; }
-	$(call run_unit_apb_regs,$(UNIT_APB_REGS_FAULT)/window,$(UNIT_APB_REGS_SOURCES),+loss_window_ps=67500)
-	@test "$$(cat $(UNIT_APB_REGS_FAULT)/window/status)" = 0 || { echo "unit-apb-regs-selftest: the bench did not finish"; exit 1; }
-	@grep -q '^ERROR response lost [0-9.]* ns after its transfer, window 67.500 ns' $(UNIT_APB_REGS_FAULT)/window/bench.log && \
-	  grep -q '^FAIL prs_apb_regs_tb' $(UNIT_APB_REGS_FAULT)/window/bench.log || \
-	  { echo "unit-apb-regs-selftest: the loss after the window was not reported"; exit 1; }
-	@echo "unit-apb-regs-selftest: the missing wrap, the short loss window and the loss after the window were found"
+	sed "s/^        error_bits <= error_bits | /        error_bits <= reset ? 4'd0 : error_bits | /" rtl/prs_apb_regs.sv > $(UNIT_APB_REGS_FAULT)/reset/prs_apb_regs.sv
+	test "$$(diff rtl/prs_apb_regs.sv $(UNIT_APB_REGS_FAULT)/reset/prs_apb_regs.sv | grep -c '^<')" = 1
+	$(call run_unit_apb_regs,$(UNIT_APB_REGS_FAULT)/reset/run,$(UNIT_APB_REGS_FAULT)/reset/prs_apb_regs.sv rtl/prs_sync.sv rtl/prs_reset_sync.sv)
+	@test "$$(cat $(UNIT_APB_REGS_FAULT)/reset/run/status)" = 0 || { echo "unit-apb-regs-selftest: the bench did not finish"; exit 1; }
+	@grep -q '^ERROR error bits lost across a core reset: ' $(UNIT_APB_REGS_FAULT)/reset/run/bench.log && \
+	  grep -q '^FAIL prs_apb_regs_tb' $(UNIT_APB_REGS_FAULT)/reset/run/bench.log || \
+	  { echo "unit-apb-regs-selftest: the error bits lost across a core reset were not reported"; exit 1; }
+	@echo "unit-apb-regs-selftest: the missing wrap and the error bits lost across a core reset were found"
 
 # SELECT COPIES
 # Reads rtl/*.sv, the kit's Liberty for the clock gate and SRAM cells, which

@@ -18,6 +18,7 @@ module prs_apb_regs_tb;
   logic        rst_n = 1'b1;
   logic        pin_reset;
   logic        dut_reset;
+  logic        preset_core;
   logic        cfg_loaded;
   logic        cfg_enable;
   logic [39:12] cfg_base;
@@ -49,6 +50,13 @@ module prs_apb_regs_tb;
 
   assign dut_reset = reset || pin_reset;
 
+  // the APB reset reaches the core side through a synchronizer of its own
+  prs_reset_sync u_reset_apb_core (
+    .clk        (clk),
+    .reset_n_in (!preset),
+    .reset      (preset_core)
+  );
+
   prs_apb_regs dut (
     .pclk          (pclk),
     .preset        (preset),
@@ -62,6 +70,7 @@ module prs_apb_regs_tb;
     .apb_pslverr   (apb_pslverr),
     .clk           (clk),
     .reset         (dut_reset),
+    .preset_core   (preset_core),
     .cfg_loaded    (cfg_loaded),
     .cfg_enable    (cfg_enable),
     .cfg_base      (cfg_base),
@@ -221,30 +230,45 @@ module prs_apb_regs_tb;
     reset_seen <= dut_reset;
   end
 
-  // STATUS LOSS WINDOW
-  localparam int LOSS_STEPS = 160;
+  // STATUS ACROSS A CORE RESET
+  localparam int SWEEP_STEPS = 206;
 
-  real         loss_window = 73 * 937.5;   // whole clk cycles under 7 pclk cycles less one clk cycle
-  int          latest_lost_step = -1;
-  int          loss_trials = 0;
-  logic [15:0] loss_count;
+  int          sweep_trials = 0;
+  int          counts_lost = 0;
+  int          bits_lost = 0;
+  int          tiles_lost = 0;
+  logic [15:0] sweep_count;
+  logic [17:0] sweep_latest;
   int unsigned clk_edges = 0;
 
   always @(posedge clk) begin
     clk_edges++;
   end
 
-  // Quarter clk cycles from 60 to 100 cycles, an eighth of a cycle off the clk
-  // edges. The top is past the capture of any request that can carry the response.
-  function automatic real loss_gap(input int step);
-    return (60.0 + (step + 0.5) / 4.0) * 937.5;
+  // Half clk cycles from 3 cycles before the transfer to 100 after it, an
+  // eighth of a cycle off the clk edges. The earliest put the transfer at the
+  // third edge of the reset, the latest are past the capture of any request
+  // that can carry the event.
+  function automatic real reset_gap(input int step);
+    return (-3.0 + (step + 0.25) / 2.0) * 937.5;
   endfunction
 
-  // The response is counted at the 34th clk edge after rst_n rises (two
-  // synchronizer stages and 32 settling cycles), where the first request
-  // leaves without it, so it waits for the next one.
-  task automatic loss_trial(input int phase, input int step);
+  // The first three losses of each kind are listed, and all are counted
+  task automatic report_loss(inout int lost, input string message);
+    lost++;
+    if (lost <= 3) begin
+      check(1'b0, message);
+    end
+  endtask
+
+  // An error response with new bits, tile and op, transferred at the 33rd clk
+  // edge after rst_n rises, where a status send started again by the core
+  // reset would leave its first request without it.
+  task automatic sweep_trial(input int phase, input int step);
     real transfer;
+    logic [3:0] bits;
+    logic [17:0] latest;
+    string where;
 
     // Release at one of the 32 clk edges of three pclk cycles
     do begin
@@ -253,26 +277,48 @@ module prs_apb_regs_tb;
     end while (clk_edges % 32 != phase);
     rst_n = 1'b1;
 
-    repeat (33) @(posedge clk);
-    transfer = $realtime;
-    done_burst = 1;
-    #(loss_gap(step));
-    rst_n = 1'b0;
+    bits = 4'($urandom_range(1, 15));
+    do begin
+      latest = 18'($urandom);
+    end while (latest == sweep_latest);
+    repeat (30) @(posedge clk);
+    transfer = $realtime + 3 * 937.5;
+    fork
+      begin
+        #(transfer + reset_gap(step) - $realtime);
+        rst_n = 1'b0;
+      end
+      begin
+        repeat (3) @(posedge clk);
+        single_bits = bits;
+        single_latest = latest;
+        single_error = 1;
+        done_burst = 1;
+      end
+    join
 
     // Read after the last request that can carry it has been captured
-    #(transfer + 130000.0 - $realtime);
+    #(transfer + 150000.0 - $realtime);
+    where = $sformatf("rst_n %.3f ns from the transfer (phase %0d)", reset_gap(step) / 1000.0, phase);
+    sweep_trials++;
     access(1'b0, 12'h02C, '0);
-    loss_trials++;
-    if (read_value[15:0] == loss_count) begin
-      if (step > latest_lost_step) begin
-        latest_lost_step = step;
-      end
-      check(loss_gap(step) < loss_window, $sformatf("response lost %.3f ns after its transfer, window %.3f ns (phase %0d)",
-        loss_gap(step) / 1000.0, loss_window / 1000.0, phase));
-    end else begin
-      check(read_value[15:0] == loss_count + 16'd1, $sformatf("DONE_COUNT went from %0d to %0d for one response", loss_count, read_value[15:0]));
+    if (read_value[15:0] != sweep_count + 16'd1) begin
+      report_loss(counts_lost, $sformatf("response count lost across a core reset: DONE_COUNT went from %0d to %0d, %s",
+        sweep_count, read_value[15:0], where));
     end
-    loss_count = read_value[15:0];
+    sweep_count = read_value[15:0];
+    access(1'b0, 12'h024, '0);
+    if (read_value !== {28'd0, bits}) begin
+      report_loss(bits_lost, $sformatf("error bits lost across a core reset: ERROR reads %h, expected %h, %s",
+        read_value, bits, where));
+    end
+    access(1'b0, 12'h028, '0);
+    if (read_value !== {14'd0, latest}) begin
+      report_loss(tiles_lost, $sformatf("error tile lost across a core reset: ERR_TILE reads %h, expected %h, %s",
+        read_value, latest, where));
+    end
+    sweep_latest = read_value[17:0];
+    access(1'b1, 12'h024, 32'hF);
   endtask
 
   // SEQUENCE
@@ -422,30 +468,23 @@ module prs_apb_regs_tb;
       expect_read(12'h02C, {16'd0, 16'(done_sent)}, 1'b0);
     end
 
-    // Status loss window
-    if ($value$plusargs("loss_window_ps=%f", loss_window)) begin
-      $display("status loss window set to %.3f ns", loss_window / 1000.0);
-    end
+    // Events across a core reset
     rst_n = 1'b0;
     repeat (14) @(posedge pclk);
     access(1'b0, 12'h02C, '0);
-    loss_count = read_value[15:0];
-    for (int step = 0; step < LOSS_STEPS; step++) begin
+    sweep_count = read_value[15:0];
+    access(1'b0, 12'h028, '0);
+    sweep_latest = read_value[17:0];
+    access(1'b1, 12'h024, 32'hF);
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
       for (int phase = 0; phase < 32; phase++) begin
-        loss_trial(phase, step);
+        sweep_trial(phase, step);
       end
     end
     rst_n = 1'b1;
-    if (latest_lost_step < 0) begin
-      check(1'b0, "no response lost in the status loss sweep");
-    end else if (latest_lost_step == LOSS_STEPS - 1) begin
-      $display("status loss window %.3f ns: latest loss %.3f ns, at the end of the sweep", loss_window / 1000.0, loss_gap(latest_lost_step) / 1000.0);
-    end else begin
-      check(loss_gap(latest_lost_step) > loss_window - 937.5 / 4, $sformatf("latest status loss %.3f ns, more than one step short of the window %.3f ns",
-        loss_gap(latest_lost_step) / 1000.0, loss_window / 1000.0));
-      $display("status loss window %.3f ns: latest loss %.3f ns, earliest always counted %.3f ns, %0d trials",
-        loss_window / 1000.0, loss_gap(latest_lost_step) / 1000.0, loss_gap(latest_lost_step + 1) / 1000.0, loss_trials);
-    end
+    $display("status sweep: %0d trials, rst_n %.3f to %.3f ns from the transfer, %0d response counts, %0d error bits and %0d error tiles lost",
+      sweep_trials, reset_gap(0) / 1000.0, reset_gap(SWEEP_STEPS - 1) / 1000.0, counts_lost, bits_lost, tiles_lost);
+    check(counts_lost + bits_lost + tiles_lost == 0, "events lost across a core reset");
     repeat (14) @(posedge pclk);
 
     // DONE_COUNT wrap

@@ -8,21 +8,23 @@ The picture is the final database of run r26, drawn by `make picture`: the ten m
 
 ## Status
 
-The block is **not signed off**. Run r26 (`runs/r26_rebuild_signoff.rst`) took the rebuild from its routed database through the ECO stage, finishing and `make signoff`, and the sign-off command's verdict is SIGNOFF OPEN: every check passes but the RTL comparison's random runs, which report eight outputs as different in cycle 0 only. Those outputs come from registers without reset that carry constants, so the difference is one of power-up state, which the command says it does not judge; the item stands in `signoff/pending` with a reason that starts with `tool:`, and the top-level bench on the final netlist stands in for it. Release 1.0 is not made: it needs one `make signoff` from an empty build folder, which takes about ten hours on this machine by r26's stage times (see Open items). Run r27 (`runs/r27_views_clocks.rst`) read the clock tree's figures on r26's final database, compared the hand-off models with the sign-off again, ran the top-level trial and ran the RTL comparison again, with no layout stage.
+The block is **not signed off**, and this version's RTL and constraints have no routed layout yet. Against run r26 they hold `m_axi_awvalid`, `m_axi_wvalid` and `m_axi_arvalid` low while `rst_n` is low, keep the status events that no transfer has carried across a core reset, and derate the SRAM macros' setup and hold checks by 10% as their delays are. The layout, timing and sign-off figures of the table are therefore run r26's, on the RTL and SDC of `6c7ffc1`, and must be measured again on the rebuild. The throughput rows are this version's (run r29, `runs/r29_rtl_fixes.rst`).
+
+Run r26 (`runs/r26_rebuild_signoff.rst`) took the rebuild from its routed database through the ECO stage, finishing and `make signoff`, and the sign-off command's verdict is SIGNOFF OPEN: every check passes but the RTL comparison's random runs, which report eight outputs as different in cycle 0 only. Those outputs come from registers without reset that carry constants, so the difference is one of power-up state, which the command says it does not judge; the item stands in `signoff/pending` with a reason that starts with `tool:`, and the top-level bench on the final netlist stands in for it. Release 1.0 is not made: it needs one `make signoff` from an empty build folder, which takes about ten hours on this machine by r26's stage times (see Open items). Run r27 (`runs/r27_views_clocks.rst`) read the clock tree's figures on r26's final database, compared the hand-off models with the sign-off again, ran the top-level trial and ran the RTL comparison again, with no layout stage.
 
 The rebuild changed, against r12, the floorplan (macro gaps derived from the pin shapes), the clock structure (one tree with copied clock gates), the supply grid's ties and stacks, the RC estimates (fitted to OpenRCX), the router's steps, the RTL (the dead spill slot removed, select registers copied per bank) and the ECO stage (one scripted stage in two passes instead of four rounds that named instances).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock at SS, 5% OCV | 937.5 ps | met: +37.13 ps at SS in func (`u_comp/g_pixel[2].in_range[8]` to `u_comp/rec_words[278]`), TT +189.36 ps, FF +237.77 ps (r12: +6.80 ps after four ECO rounds) | r26 sign-off, `6c7ffc1` |
-| hold at FF | met | met in both modes: +9.73 ps at FF (`u_pack/g_beat[3].g_word[5].word[13]` to `word[18]`, a scan hop), +14.81 ps at TT, +24.35 ps at SS; pulse width and minimum period met | r26 sign-off, `6c7ffc1` |
-| shift mode | met | setup +526.57 ps at SS, +646.79 ps at TT, +708.32 ps at FF; hold as in func | r26 sign-off, `6c7ffc1` |
+| core clock at SS, 5% OCV | 937.5 ps | met, *estimate*: +37.13 ps at SS in func (`u_comp/g_pixel[2].in_range[8]` to `u_comp/rec_words[278]`), TT +189.36 ps, FF +237.77 ps (r12: +6.80 ps after four ECO rounds) | r26 sign-off, `6c7ffc1` |
+| hold at FF | met | met in both modes, *estimate*: +9.73 ps at FF (`u_pack/g_beat[3].g_word[5].word[13]` to `word[18]`, a scan hop), +14.81 ps at TT, +24.35 ps at SS; pulse width and minimum period met | r26 sign-off, `6c7ffc1` |
+| shift mode | met | *estimate*: setup +526.57 ps at SS, +646.79 ps at TT, +708.32 ps at FF; hold as in func | r26 sign-off, `6c7ffc1` |
 | clock at the port registers | within 5% of the period of the mean | met: 28.9 ps at SS (limit 46.9); skew over the `clk` registers 63.1 ps, mean insertion delay 362.9 ps at SS | r26 sign-off, `6c7ffc1` |
 | clock-pin slew | at most 60 ps at TT | 26.2 ps at the register clock pins, 0 of 17,660 over 60 (r12: 66.1 ps, 2 pins over); 49.7 ps at TT and 65.8 ps at SS (12 clock-gate pins over 60) over every register, gate and SRAM clock pin | r26 sign-off, `6c7ffc1`; r27 `make clock-figures` |
-| spill of a 2:1 tile | at most 300 cycles | 293 | bench `test=workload`, r26 sign-off |
-| refill of a 2:1 tile | at most 300 cycles | 291 | bench `test=workload`, r26 sign-off |
-| spill of a raw tile | at most 600 cycles | 557 | bench `test=workload`, r26 sign-off |
-| refill of a raw tile | at most 600 cycles | 562 | bench `test=workload`, r26 sign-off |
+| spill of a 2:1 tile | at most 300 cycles | **missed**: 394 for the tile whose raw quads come last in walk order (mixed tile 293, half tile 287) | bench `test=workload`, r29 |
+| refill of a 2:1 tile | at most 300 cycles | **missed**: 398 for the tile whose raw quads come first in walk order (mixed tile 290, half tile 291) | bench `test=workload`, r29 |
+| spill of a raw tile | at most 600 cycles | 557 | bench `test=workload`, r29 |
+| refill of a raw tile | at most 600 cycles | 562 | bench `test=workload`, r29 |
 | outline | 3:2 at 52% starting utilization | 263.25 x 175.5 um die (46,200 um2), 51.95% from the synthesized netlist, 61.8% final (cells and macros over the core) | fixed at `5650d93`; r26 |
 | instances | about 50,000 | 77,450 cells at synthesis; 95,930 logic cells and 10 macros final, 222,828 instances with taps and fill | r13a (`3ddb9d7`); r26, `check_cells.py` |
 | SLVT share | at most 28% | 14.7% of logic instances, none on the clock trees (7,885 cells, all LVT) or in flops | r26, `check_cells.py` |
@@ -39,6 +41,8 @@ The rebuild changed, against r12, the floorplan (macro gaps derived from the pin
 | antennas | clean | not judged (the kit has no antenna rules); `check_antennas` found none in either ECO pass | r26 |
 | electrical | SDC and Liberty limits | met at every corner (13 of 13 items) | r26 sign-off |
 | hand-off views | usable at the top | LEF with the four M7 bands free, models at SS, TT and FF within -96.7 to +13.6 ps of the sign-off's port slacks (`make check-views` passes); the top-level trial routed 1,372 wires on M7 through the bands with no violation and met every port budget through the models | r27 on r26's views |
+
+Figures marked *estimate* rest on the SRAM macros' typical-only Liberty view, which stands in for every corner.
 
 The planned 50,000 instances were an estimate; the specification now carries the synthesized size.
 
@@ -73,5 +77,5 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 - Clock tree, from the review of the specification's Clock tree section (design review rows 19 to 36): the common share of data paths stays near a quarter; the clock tree stage inserts about 5,700 hold buffers, nearly all on scan inputs of chains stitched before the tree; the leaf limit counts sinks, not load; the clock tree stage reports SS and TT only (`make clock-figures` reports all three corners on the final database).
 - Two global routes of one database differed by up to 461 ps at single endpoints in r13, for a cause not found.
 - The select registers are copied once per bank, not once per beat group, because each bank's multiplexer feeds two groups and a multiplexer per group cost 1,881 cells in a trial synthesis (Basilisk-PRS microarchitecture note, section Select copies). No placement region keeps a rotator's cells together.
-- The top-level bench does not reach the tail of the status loss window (73 `clk` cycles, 68.44 ns; the latest loss its stimulus produces is 65.3 ns after the transfer). The APB register unit bench reaches it (run r25).
+- The 2:1 throughput goal is missed for tiles whose long records come together in walk order (394 cycles to spill, 398 to refill, against 300; run r29). Both goals stand in `signoff/pending` with their cause; the fixed walk order cannot serve them (Basilisk-PRS specification, Throughput).
 - CI takes about 22 minutes from an empty build folder (21 min 48 s on `e02a76e`), over its 20-minute aim; placement is the longest step, and it was not made faster.

@@ -207,3 +207,24 @@ The sections Clock tree, Floorplan and Power grid of the specification were chan
      - minor
      - Stated: each band is 21.952 um wide with 343 tracks, and no band touches the west or east edge.
      - text; ``check-floorplan`` M7 bands, which prints each band's edges and tracks
+   * - 37
+     - A spill waits on a low ``m_axi_awready`` when ``rst_n`` falls between two edges. ``m_axi_awvalid`` and ``m_axi_wvalid`` stay high for two more ``clk`` edges, because only the synchronized reset cleared them, where the AXI reset rule wants every manager valid low while ARESETn is low.
+     - breaks the AXI protocol
+     - Each of the three valids is its register ANDed with the raw ``rst_n``. Nothing inside reads the masked valids, so ``rst_n`` reaches no register but its synchronizer.
+     - ``test=reset``, directed spill and refill cases and the check after every fall of ``rst_n``; sign-off ``crossings``
+   * - 38
+     - An SLVERR spill's response is transferred, and ``rst_n`` falls 1 to 66 cycles later. The core reset cleared the error events and response counts that no status transfer had yet carried, so ``ERROR``, ``ERR_TILE`` and ``DONE_COUNT`` missed them.
+     - loses error reports
+     - The core side of the status crossing is cleared only while both resets are applied together, so after power-up both must overlap. The event copies of the response transfer have no reset.
+     - ``test=reset_sweep`` (offsets -2 to 80), ``unit-apb-regs`` no-loss sweep and its self-test
+   * - 39
+     - The SDC derated the SRAM macros' delay arcs only, so their 50 ps setup and hold checks had no derate for the typical-only view.
+     - optimistic timing
+     - ``-cell_check`` derates of 1.10 on both macros, early and late, since a hold check takes the early factor.
+     - sign-off ``slack`` of the rebuild
+   * - 40
+     - ``flow/lvt_tree.tcl`` was not among the clock tree stage's inputs, nor ``flow/layer_rc.tcl`` among the floorplan stage's, so an edit of either left the stage's stamp as it was.
+     - stale results
+     - Both added to their stages' input lists.
+     - the stages' hash commands in run r29 read both files; no edit was made to see a rerun
+

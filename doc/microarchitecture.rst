@@ -110,7 +110,7 @@ The write side holds one spill slot. It takes the slot address when a spill star
 
 After it reports a header AW, the AXI manager waits two cycles before it forms the next spill's first burst, so that ``wr_aw_enable`` already belongs to the new spill.
 
-The module also takes the raw ``rst_n`` as ``aresetn``. It masks the registers behind ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_arvalid``, and every internal use but the copy of the AW valid that times the AW transfer reads the registers themselves.
+The module also takes the raw ``rst_n`` as ``aresetn``. It masks the registers behind ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_arvalid``, and every internal use reads the registers, so that ``rst_n`` reaches no register but its synchronizer. In the two edges before the synchronized reset acts, the manager may take an AW, W or AR as transferred that the L2 did not see, which the reset then clears.
 
 =============================== ==== ========================================================================
 signal                          from meaning

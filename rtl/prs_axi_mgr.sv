@@ -76,8 +76,10 @@ module prs_axi_mgr (
 
   // VALIDS IN RESET
   // The AXI reset rule holds every valid low while ARESETn is low, from its
-  // fall, so the raw rst_n masks them. The registers behind them are cleared
-  // by the synchronized reset before rst_n can rise again.
+  // fall, so the raw rst_n masks them on their way out. Nothing inside reads
+  // the masked valids, so rst_n reaches no register but its synchronizer,
+  // and the registers are cleared by the synchronized reset before rst_n can
+  // rise again.
   logic awvalid_q;
   logic wvalid_q;
   logic arvalid_q;
@@ -108,7 +110,7 @@ module prs_axi_mgr (
       rready_d <= 1'b0;
     end else begin
       awready_q <= m_axi_awready;
-      awvalid_d <= m_axi_awvalid;
+      awvalid_d <= awvalid_q;
       bvalid_q <= m_axi_bvalid;
       bready_d <= m_axi_bready;
       rvalid_q <= m_axi_rvalid;

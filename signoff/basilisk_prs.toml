@@ -80,17 +80,10 @@ reason = "OKAY and EXOKAY are both success; bit 1 alone tells SLVERR and DECERR 
 # Mode shift only shifts the scan chains and is not searched for crossings, so
 # the resets need no entry of their own there.
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["m_axi_awvalid", "m_axi_wvalid", "m_axi_arvalid"]
-modes = ["func"]
-reason = "rst_n is ARESETn of the AXI link and holds the three valids low from its fall through an AND gate each (AMBA AXI protocol specification, Reset); the register behind each gate is cleared by the synchronized reset before rst_n can rise again"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each released through a two-flop synchronizer in its own domain"
+reason = "asynchronous reset inputs, each released through a two-flop synchronizer in each domain that it resets"
 
 [[crossing]]
 scheme = "synchroniser"

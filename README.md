@@ -8,7 +8,7 @@ The picture is the final database of run r26, drawn by `make picture`: the ten m
 
 ## Status
 
-The block is **not signed off**, and this version's RTL and constraints have no routed layout yet. Against run r26 they hold `m_axi_awvalid`, `m_axi_wvalid` and `m_axi_arvalid` low while `rst_n` is low, keep the status events that no transfer has carried across a core reset, and derate the SRAM macros' setup and hold checks by 10% as their delays are. The layout, timing and sign-off figures of the table are therefore run r26's, on the RTL and SDC of `6c7ffc1`, and must be measured again on the rebuild. The throughput rows are this version's (run r29, `runs/r29_rtl_fixes.rst`).
+The block is **not signed off**, and this version's RTL and constraints have no routed layout yet. Against run r26 they hold `m_axi_awvalid`, `m_axi_wvalid` and `m_axi_arvalid` low while `rst_n` is low, keep the status events that no transfer has carried across a core reset, and derate the SRAM macros' setup and hold checks by 10% as their delays are. The layout, timing and sign-off figures of the table are therefore run r26's, on the RTL and SDC of `6c7ffc1`, and must be measured again on the rebuild. Run r29 (`runs/r29_rtl_fixes.rst`) rebuilt this version from synthesis to global route: 77,372 cells at synthesis, +90.61 ps setup at SS and +5.50 ps hold at FF with global-route parasitics, no overflow, SLVT 14.8% of 96,165 logic instances. The route, the ECO stage and the sign-off of this version have not run. The throughput rows are this version's (run r29).
 
 Run r26 (`runs/r26_rebuild_signoff.rst`) took the rebuild from its routed database through the ECO stage, finishing and `make signoff`, and the sign-off command's verdict is SIGNOFF OPEN: every check passes but the RTL comparison's random runs, which report eight outputs as different in cycle 0 only. Those outputs come from registers without reset that carry constants, so the difference is one of power-up state, which the command says it does not judge; the item stands in `signoff/pending` with a reason that starts with `tool:`, and the top-level bench on the final netlist stands in for it. Release 1.0 is not made: it needs one `make signoff` from an empty build folder, which takes about ten hours on this machine by r26's stage times (see Open items). Run r27 (`runs/r27_views_clocks.rst`) read the clock tree's figures on r26's final database, compared the hand-off models with the sign-off again, ran the top-level trial and ran the RTL comparison again, with no layout stage.
 
@@ -78,4 +78,5 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 - Two global routes of one database differed by up to 461 ps at single endpoints in r13, for a cause not found.
 - The select registers are copied once per bank, not once per beat group, because each bank's multiplexer feeds two groups and a multiplexer per group cost 1,881 cells in a trial synthesis (Basilisk-PRS microarchitecture note, section Select copies). No placement region keeps a rotator's cells together.
 - The 2:1 throughput goal is missed for tiles whose long records come together in walk order (394 cycles to spill, 398 to refill, against 300; run r29). Both goals stand in `signoff/pending` with their cause; the fixed walk order cannot serve them (Basilisk-PRS specification, Throughput).
-- CI takes about 22 minutes from an empty build folder (21 min 48 s on `e02a76e`), over its 20-minute aim; placement is the longest step, and it was not made faster.
+- The sign-off's RTL comparison passes all its items on the synthesized netlist of this version, but fails 24 outputs and 272 registers on the placed database, with 48 registers of the RTL and 35 of the netlist left without a partner (run r29). The cause was not found; the item is judged again on the final netlist.
+- CI takes 27 to 29 minutes from an empty build folder on this machine (28 min 45 s on `3bb16ca`, beside global route), over its 20-minute aim; placement is the longest step, and it was not made faster.

@@ -92,6 +92,17 @@ With the synthesized or placed database of ``3bb16ca`` in a copy of the configur
 - The four-state simulation passes, and its self-test with the planted copy (no reset on the register behind ``m_axi_awvalid``) fails as it must.
 - CI rehearsal on a clean clone of ``3bb16ca`` with an empty HOME: passed in 28 min 45 s, beside global route.
 
+Router in sessions of its own
+-----------------------------
+
+The route stage's router keeps its violations in memory and runs for about 4.5 hours, longer than what was left of this session. We tried, in a work folder of its own on a copy of the global-route database, whether the router's work can be kept across sessions: the route stage's pre-route repair and pass 0 in one session, the database written after ``drt::step_end``, and pass 1 in a second session on that database, both at 14 threads.
+
+- Pass 0 took 5,022 s (84 min) and left 39,491 violations, against 39,385 in r23 on the netlist before this change. The database was written 4 s later.
+- Pass 1 in a new session with its usual window offset of -2 stopped the program at its first worker (``Signal 6`` in ``drt::FlexDR::initDR_mergeBoundaryPin``, an index check of ``std::vector``).
+- Pass 1 with window offset 0 ran, but at about a quarter of pass 0's pace. After 10% it was 9 min 18 s in, where pass 0 was 2 min 31 s in, and after 30% it was 36 min 48 s in, against 9 min 27 s. The 30% count was 14,217 violations, where pass 0's was 8,557. At that pace the pass alone would take about five hours, so it was stopped.
+
+A router session that starts from stored wires is therefore no saving here. The route stage stays one session, and the layout of this version needs a session that starts from the global-route database, if the build folder is kept, and routes for about 4.5 hours.
+
 Not run
 -------
 

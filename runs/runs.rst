@@ -97,4 +97,6 @@ r29   floorplan                     142 s      4        0.71 GB
 r29   placement                     1,030 s    4        1.54 GB   beside the CI rehearsal
 r29   clock tree                    1,114 s    4        1.87 GB   beside the CI rehearsal and sign-off checks
 r29   global route                  3,308 s    14       3.35 GB   beside the CI rehearsal and the RTL comparison
+r29   router pass 0 alone           5,022 s    14       32.3 GB   global-route copy of r29; 39,491 violations; database kept
+r29   pass 1 in a new session       stopped    14       31.0 GB   offset -2 stopped the program; offset 0 at 30% after 37 min
 ===== ============================= ========== ======== ========= =============================================

@@ -71,7 +71,7 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 ## Open items
 
 - The RTL comparison of the sign-off stands in `signoff/pending` as a fault of the command (random runs that differ in power-up state only). The eight AXI address and length bits behind it are registers that carry constants; driving them as constants in the RTL would remove eight flops and the difference, but needs a new synthesis and so a rebuild.
-- Release 1.0 is not made. It needs one `make signoff` from an empty build folder, which by r26's stage times takes about ten hours on this machine (synthesis to global route about 1 h 45 min, routing 4 h 34 min, the ECO stage's two passes about 1 h 50 min alone, finishing 19 min, the sign-off command about 57 min, the views 41 min), over the six hours that one session allows. The router's two full passes are the largest part. Leaving the second pass out was tried on r23's global route (run r28): the first repair step after pass 0 then ran at the pace of a full pass, and the run was stopped at 40% of it.
+- Release 1.0 is not made. It needs one `make signoff` from an empty build folder, which by r26's stage times takes about ten hours on this machine (synthesis to global route about 1 h 45 min, routing 4 h 34 min, the ECO stage's two passes about 1 h 50 min alone, finishing 19 min, the sign-off command about 57 min, the views 41 min), over the six hours that one session allows. The router's two full passes are the largest part. Leaving the second pass out was tried on r23's global route (run r28): the first repair step after pass 0 then ran at the pace of a full pass, and the run was stopped at 40% of it. Keeping the router's work across sessions was tried in run r29: pass 1 from the stored wires of pass 0 ran at about a quarter of the pace, so the route stays one session of about 4.5 hours.
 - The ECO router stops a repair step with DRT-1231 on the scan-enable pins of two unchanged flops whose pins cross the window edge of offset -1; the stage drops that step's remaining batch and goes on (runs r24 and r26). The cause inside the router was not found.
 - The clock tree is not built to 60 ps of clock-pin slew at SS: on r26's final database 12 clock-gate copies read 62.7 to 65.8 ps at SS on the leaf net that the clock tree stage also gave the east SRAM subtree (run r27). The sign-off's limit at TT is met with every pin under 49.7 ps. 33 clock buffers of the final database drive nets without a load, left by the port-register step's moves, and were not removed. Both need a change to the clock tree stage and so the rebuild.
 - Clock tree, from the review of the specification's Clock tree section (design review rows 19 to 36): the common share of data paths stays near a quarter; the clock tree stage inserts about 5,700 hold buffers, nearly all on scan inputs of chains stitched before the tree; the leaf limit counts sinks, not load; the clock tree stage reports SS and TT only (`make clock-figures` reports all three corners on the final database).

@@ -86,9 +86,9 @@ Sign-off checks ahead of the layout
 With the synthesized or placed database of ``3bb16ca`` in a copy of the configuration:
 
 - ``rtl`` on the synthesized netlist passes 7 of 7 items. 12 of 55,040 compare points rest on random cycles (``m_axi_araddr`` among them), and the random runs found no difference there.
-- ``rtl`` on the placed database fails: 24 outputs (``m_axi_wstrb`` bits) and 272 registers are reported as differing, with 48 registers of the RTL and 35 of the netlist without a partner. The cause was not found. r26's final netlist passed these items with the same flow, so the item is judged again on the final netlist.
+- ``rtl`` on the placed database fails: 24 outputs (``m_axi_wstrb`` bits) and 272 registers are reported as differing, with 48 registers of the RTL and 35 of the netlist without a partner (``u_axi_mgr.r_count`` and unnamed flops of the AXI manager and sequencer among the latter, which exist with the same names in the synthesized netlist). On the floorplan's database, after the scan swap and before placement, the same check passes its outputs and registers items and fails only the random runs, with the 8 differences in cycle 0 at ``m_axi_araddr[4:0]`` and ``m_axi_arlen[7:5]`` that the pending row describes. So a placement step (scan stitching or repair) is where the comparison loses its register pairs. ``gatesim`` on the placed database passes all 24 runs (the bench on the synthesized and on the placed netlist, from three random starts and from all ones), so no difference shows in the bench. The cause was not found. r26's final netlist passed these items with the same flow, so the item is judged again on the final netlist.
 - ``crossings`` 5 of 5, ``structure`` 7 of 7 and ``size`` 2 of 2 pass on the placed database.
-- ``gatesim`` passes its 12 runs on the synthesized netlist (the final netlist does not exist yet).
+- ``gatesim`` passes its 12 runs on the synthesized netlist, and with the placed database as its final netlist all 24.
 - The four-state simulation passes, and its self-test with the planted copy (no reset on the register behind ``m_axi_awvalid``) fails as it must.
 - CI rehearsal on a clean clone of ``3bb16ca`` with an empty HOME: passed in 28 min 45 s, beside global route.
 

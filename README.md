@@ -78,5 +78,5 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 - Two global routes of one database differed by up to 461 ps at single endpoints in r13, for a cause not found.
 - The select registers are copied once per bank, not once per beat group, because each bank's multiplexer feeds two groups and a multiplexer per group cost 1,881 cells in a trial synthesis (Basilisk-PRS microarchitecture note, section Select copies). No placement region keeps a rotator's cells together.
 - The 2:1 throughput goal is missed for tiles whose long records come together in walk order (394 cycles to spill, 398 to refill, against 300; run r29). Both goals stand in `signoff/pending` with their cause; the fixed walk order cannot serve them (Basilisk-PRS specification, Throughput).
-- The sign-off's RTL comparison passes all its items on the synthesized netlist of this version, but fails 24 outputs and 272 registers on the placed database, with 48 registers of the RTL and 35 of the netlist left without a partner (run r29). The cause was not found; the item is judged again on the final netlist.
+- The sign-off's RTL comparison passes all its items on the synthesized netlist of this version. On the placed database it fails 24 outputs and 272 registers, with 48 registers of the RTL and 35 of the netlist left without a partner, where the floorplan's database passes them (run r29). The bench passes on the placed netlist from every start. The cause was not found, and the item is judged again on the final netlist.
 - CI takes 27 to 29 minutes from an empty build folder on this machine (28 min 45 s on `3bb16ca`, beside global route), over its 20-minute aim; placement is the longest step, and it was not made faster.

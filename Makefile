@@ -109,10 +109,28 @@ route: grt
 	  ROUTING|DETAILED ROUTING,grt, \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route.tcl RUN_LOG_NAME_STEM=5_2_route NUM_CORES=$(ROUTE_CORES))
 
+# An attempt whose incremental step stops with DRT-1231 leaves its log as
+# 5_3_route_repair_N.log, and its pins join the list whose nets the next
+# attempt routes anew.
+ROUTE_ATTEMPTS := 6
+RIPUP := $(RESULTS)/5_3_route_ripup.txt
+
 route-repair: route
 	$(call staged,route-repair,$(RESULTS)/5_route_drt.odb,flow/route_steps.tcl,DETAILED ROUTING,route, \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_steps.tcl RUN_LOG_NAME_STEM=5_3_route_repair \
-	    ROUTE_DB=5_2_route_passes.odb ROUTE_SDC=5_1_grt.sdc ROUTE_LOG=5_3_route_repair NUM_CORES=$(ROUTE_CORES) && \
+	  rm -f $(LOGS)/5_3_route_repair_*.log; \
+	  : > $(RIPUP); \
+	  for attempt in $$(seq $(ROUTE_ATTEMPTS)); do \
+	    if $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_steps.tcl RUN_LOG_NAME_STEM=5_3_route_repair \
+	      ROUTE_DB=5_2_route_passes.odb ROUTE_SDC=5_1_grt.sdc ROUTE_LOG=5_3_route_repair ROUTE_RIPUP=$(RIPUP) \
+	      NUM_CORES=$(ROUTE_CORES); then break; fi; \
+	    grep -q 'incremental step stopped by DRT-1231' $(LOGS)/5_3_route_repair.log || exit 1; \
+	    [ $$attempt -lt $(ROUTE_ATTEMPTS) ] || exit 1; \
+	    cp $(LOGS)/5_3_route_repair.log $(LOGS)/5_3_route_repair_$$attempt.log; \
+	    sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/5_3_route_repair.log \
+	      | sort -u - $(RIPUP) > $(RIPUP).new; \
+	    mv $(RIPUP).new $(RIPUP); \
+	    echo "route-repair: attempt $$attempt stopped by DRT-1231 with $$(wc -l < $(RIPUP)) pins now to route anew"; \
+	  done && \
 	  $(ORFS) do-5_route.sdc && \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb)
 

@@ -24,17 +24,59 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "route_steps: $cleared nets without their clock routing rule"
 
+# NETS ROUTED ANEW
+# A pin that stopped an earlier attempt's incremental step loses its net's
+# stored wires here, and the incremental step routes that net again from its
+# global-route guides. ROUTE_RIPUP names the file of such pins.
+if { [info exists ::env(ROUTE_RIPUP)] && [file exists $::env(ROUTE_RIPUP)] } {
+  set block [ord::get_db_block]
+  set stream [open $::env(ROUTE_RIPUP)]
+  set pins [split [string trim [read $stream]] "\n"]
+  close $stream
+  set removed 0
+  foreach pin $pins {
+    set cut [string last / $pin]
+    set owner [string range $pin 0 [expr { $cut - 1 }]]
+    set term [string range $pin [expr { $cut + 1 }] end]
+    if { $owner eq "PIN" } {
+      set object [$block findBTerm $term]
+    } else {
+      set inst [$block findInst $owner]
+      if { $inst eq "NULL" } {
+        error "route_steps: no instance $owner for pin $pin"
+      }
+      set object [$inst findITerm $term]
+    }
+    if { $object eq "NULL" } {
+      error "route_steps: no pin $pin"
+    }
+    set net [$object getNet]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  puts "route_steps: wires of $removed nets removed for [llength $pins] pins"
+}
+
 detailed_route -single_step_dr \
   -output_drc $::env(REPORTS_DIR)/$::env(ROUTE_LOG)_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/$::env(ROUTE_LOG)_maze.log \
   -or_seed $::env(OR_SEED) -verbose 1
 
 # INCREMENTAL STEP
-# Nothing catches an error of this step. On the wires of pass 0 it stopped
-# with DRT-1231 at 40% of its workers, and a step of another window offset
-# then stopped the program, as every first step off offset 0 on stored wires
-# has done (runs r29 and r30).
-drt::step_dr 7 0 3 8 0 8 0.95 3 1
+# On the wires of pass 0 this step stopped with DRT-1231 at 40% of its
+# workers, each time on the same pins, and every later router command of the
+# session failed (runs r29 and r30). A new session's pin access does not
+# offer the point where such a pin's stored wire ends inside the worker's box.
+# The stage therefore ends here, and the Makefile runs it again with those
+# pins in ROUTE_RIPUP.
+if { [catch { drt::step_dr 7 0 3 8 0 8 0.95 3 1 } message] } {
+  if { [string match "*DRT-1231*" $message] } {
+    puts "route_steps: incremental step stopped by DRT-1231"
+  }
+  error $message
+}
 puts "route_steps: incremental step, [detailed_route_num_drvs] violations"
 
 # A repair worker that rips up an unchanged net can find none of a pin's

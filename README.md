@@ -8,7 +8,7 @@ The picture is the final database of run r26, drawn by `make picture`: the ten m
 
 ## Status
 
-The block is **not signed off**, and this version's RTL and constraints have no routed layout yet. Against run r26 they hold `m_axi_awvalid`, `m_axi_wvalid` and `m_axi_arvalid` low while `rst_n` is low, keep the status events that no transfer has carried across a core reset, and derate the SRAM macros' setup and hold checks by 10% as their delays are. The layout, timing and sign-off figures of the table are therefore run r26's, on the RTL and SDC of `6c7ffc1`, and must be measured again on the rebuild. Run r29 (`runs/r29_rtl_fixes.rst`) rebuilt this version from synthesis to global route: 77,372 cells at synthesis, +90.61 ps setup at SS and +5.50 ps hold at FF with global-route parasitics, no overflow, SLVT 14.8% of 96,165 logic instances. Run r30 (`runs/r30_route_split.rst`) started the route of this version on r29's global-route database and stopped it at half of the router's second full pass after 3 h 28 min, because at this machine's pace the stage would have run past the end of the working session. The route now runs as two stages, the router's full passes and its repair steps on the stored wires, each in a session of its own; the second has not yet run on this design's full passes. The route, the ECO stage and the sign-off of this version have not run. The throughput rows are this version's (run r29).
+The block is **not signed off**, and this version's RTL and constraints have no routed layout yet. Against run r26 they hold `m_axi_awvalid`, `m_axi_wvalid` and `m_axi_arvalid` low while `rst_n` is low, keep the status events that no transfer has carried across a core reset, and derate the SRAM macros' setup and hold checks by 10% as their delays are. The layout, timing and sign-off figures of the table are therefore run r26's, on the RTL and SDC of `6c7ffc1`, and must be measured again on the rebuild. Run r29 (`runs/r29_rtl_fixes.rst`) rebuilt this version from synthesis to global route: 77,372 cells at synthesis, +90.61 ps setup at SS and +5.50 ps hold at FF with global-route parasitics, no overflow, SLVT 14.8% of 96,165 logic instances. Run r30 (`runs/r30_route_split.rst`) started the route of this version on r29's global-route database and stopped it at half of the router's second full pass after 3 h 28 min, because at this machine's pace the stage would have run past the end of the working session. The route now runs as two stages, the router's full passes and its repair steps on the stored wires, each in a session of its own. Run r31 (`runs/r31_route_passes.rst`) ran the first to its end in 4 h 5 min, with 5,529 router violations after pass 1. The repair steps, the ECO stage and the sign-off of this version have not run. The throughput rows are this version's (run r29).
 
 Run r26 (`runs/r26_rebuild_signoff.rst`) took the rebuild from its routed database through the ECO stage, finishing and `make signoff`, and the sign-off command's verdict is SIGNOFF OPEN: every check passes but the RTL comparison's random runs, which report eight outputs as different in cycle 0 only. Those outputs come from registers without reset that carry constants, so the difference is one of power-up state, which the command says it does not judge; the item stands in `signoff/pending` with a reason that starts with `tool:`, and the top-level bench on the final netlist stands in for it. Release 1.0 is not made: it needs one `make signoff` from an empty build folder, which takes about ten hours on this machine by r26's stage times (see Open items). Run r27 (`runs/r27_views_clocks.rst`) read the clock tree's figures on r26's final database, compared the hand-off models with the sign-off again, ran the top-level trial and ran the RTL comparison again, with no layout stage.
 
@@ -71,7 +71,7 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 ## Open items
 
 - The RTL comparison of the sign-off stands in `signoff/pending` as a fault of the command (random runs that differ in power-up state only). The eight AXI address and length bits behind it are registers that carry constants; driving them as constants in the RTL would remove eight flops and the difference, but needs a new synthesis and so a rebuild.
-- Release 1.0 is not made. It needs one `make signoff` from an empty build folder, which by r26's stage times takes about ten hours on this machine (synthesis to global route about 1 h 45 min, routing 4 h 34 min, the ECO stage's two passes about 1 h 50 min alone, finishing 19 min, the sign-off command about 57 min, the views 41 min), and more at r30's pace, over the six hours that one session allows. The router is the largest part. At r30's pace its two full passes take about five hours, so the route stage now stores their wires and `route-repair` runs the repair steps in a new session. Three other ways were tried. Leaving the second pass out (run r28) made the first repair step run at the pace of a full pass. Running pass 1 on the stored wires of pass 0 (run r29) stopped the program at window offset -2 and ran at a quarter of the pace at offset 0. The incremental step of `route-repair` on the stored wires of pass 0 (run r30) stopped with DRT-1231 at 40%, and a second step at another offset stopped the program. Whether that step finishes on the wires of pass 1, which have about a seventh of pass 0's violations, is not yet known.
+- Release 1.0 is not made. It needs one `make signoff` from an empty build folder, which by r26's stage times takes about ten hours on this machine (synthesis to global route about 1 h 45 min, routing 4 h 34 min, the ECO stage's two passes about 1 h 50 min alone, finishing 19 min, the sign-off command about 57 min, the views 41 min), and more at r30's pace, over the six hours that one session allows. The router is the largest part. At r30's pace its two full passes take about five hours, so the route stage now stores their wires and `route-repair` runs the repair steps in a new session. Three other ways were tried. Leaving the second pass out (run r28) made the first repair step run at the pace of a full pass. Running pass 1 on the stored wires of pass 0 (run r29) stopped the program at window offset -2 and ran at a quarter of the pace at offset 0. The incremental step of `route-repair` on the stored wires of pass 0 (run r30) stopped with DRT-1231 at 40%, and a second step at another offset stopped the program. `route-repair` therefore runs again, up to six attempts, with the nets of the pins that stopped an attempt left without wires, so that the step routes them anew from their guides. Whether the step finishes on the wires of pass 1 (5,529 violations, run r31) is not yet known.
 - The ECO router stops a repair step with DRT-1231 on the scan-enable pins of two unchanged flops whose pins cross the window edge of offset -1; the stage drops that step's remaining batch and goes on (runs r24 and r26). The cause inside the router was not found.
 - The clock tree is not built to 60 ps of clock-pin slew at SS: on r26's final database 12 clock-gate copies read 62.7 to 65.8 ps at SS on the leaf net that the clock tree stage also gave the east SRAM subtree (run r27). The sign-off's limit at TT is met with every pin under 49.7 ps. 33 clock buffers of the final database drive nets without a load, left by the port-register step's moves, and were not removed. Both need a change to the clock tree stage and so the rebuild.
 - Clock tree, from the review of the specification's Clock tree section (design review rows 19 to 36): the common share of data paths stays near a quarter; the clock tree stage inserts about 5,700 hold buffers, nearly all on scan inputs of chains stitched before the tree; the leaf limit counts sinks, not load; the clock tree stage reports SS and TT only (`make clock-figures` reports all three corners on the final database).

@@ -109,28 +109,32 @@ route: grt
 	  ROUTING|DETAILED ROUTING,grt, \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route.tcl RUN_LOG_NAME_STEM=5_2_route NUM_CORES=$(ROUTE_CORES))
 
+# ROUTER ATTEMPTS
 # An attempt whose incremental step stops with DRT-1231 leaves its log as
-# 5_3_route_repair_N.log, and its pins join the list whose nets the next
-# attempt routes anew.
+# STEM_N.log, and its pins join the list whose nets the next attempt routes
+# anew. $(1) log stem, $(2) database, $(3) constraints.
 ROUTE_ATTEMPTS := 6
-RIPUP := $(RESULTS)/5_3_route_ripup.txt
+
+define route_attempts
+rm -f $(LOGS)/$(1)_*.log; \
+	  : > $(RESULTS)/$(1)_ripup.txt; \
+	  for attempt in $$(seq $(ROUTE_ATTEMPTS)); do \
+	    if $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_steps.tcl RUN_LOG_NAME_STEM=$(1) \
+	      ROUTE_DB=$(2) ROUTE_SDC=$(3) ROUTE_LOG=$(1) ROUTE_RIPUP=$(RESULTS)/$(1)_ripup.txt \
+	      NUM_CORES=$(ROUTE_CORES); then break; fi; \
+	    grep -q 'incremental step stopped by DRT-1231' $(LOGS)/$(1).log || exit 1; \
+	    [ $$attempt -lt $(ROUTE_ATTEMPTS) ] || exit 1; \
+	    cp $(LOGS)/$(1).log $(LOGS)/$(1)_$$attempt.log; \
+	    sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/$(1).log \
+	      | sort -u - $(RESULTS)/$(1)_ripup.txt > $(RESULTS)/$(1)_ripup.new; \
+	    mv $(RESULTS)/$(1)_ripup.new $(RESULTS)/$(1)_ripup.txt; \
+	    echo "$(1): attempt $$attempt stopped by DRT-1231 with $$(wc -l < $(RESULTS)/$(1)_ripup.txt) pins now to route anew"; \
+	  done
+endef
 
 route-repair: route
 	$(call staged,route-repair,$(RESULTS)/5_route_drt.odb,flow/route_steps.tcl,DETAILED ROUTING,route, \
-	  rm -f $(LOGS)/5_3_route_repair_*.log; \
-	  : > $(RIPUP); \
-	  for attempt in $$(seq $(ROUTE_ATTEMPTS)); do \
-	    if $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_steps.tcl RUN_LOG_NAME_STEM=5_3_route_repair \
-	      ROUTE_DB=5_2_route_passes.odb ROUTE_SDC=5_1_grt.sdc ROUTE_LOG=5_3_route_repair ROUTE_RIPUP=$(RIPUP) \
-	      NUM_CORES=$(ROUTE_CORES); then break; fi; \
-	    grep -q 'incremental step stopped by DRT-1231' $(LOGS)/5_3_route_repair.log || exit 1; \
-	    [ $$attempt -lt $(ROUTE_ATTEMPTS) ] || exit 1; \
-	    cp $(LOGS)/5_3_route_repair.log $(LOGS)/5_3_route_repair_$$attempt.log; \
-	    sed -n 's/.*ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/5_3_route_repair.log \
-	      | sort -u - $(RIPUP) > $(RIPUP).new; \
-	    mv $(RIPUP).new $(RIPUP); \
-	    echo "route-repair: attempt $$attempt stopped by DRT-1231 with $$(wc -l < $(RIPUP)) pins now to route anew"; \
-	  done && \
+	  $(call route_attempts,5_3_route_repair,5_2_route_passes.odb,5_1_grt.sdc) && \
 	  $(ORFS) do-5_route.sdc && \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_drt.odb)
 
@@ -150,8 +154,7 @@ eco: route-repair
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_DB=5_route_drt.odb ECO_SPEF=5_4_eco CORNERS='slow typical fast' NUM_CORES=4 && \
 	  if [ -f $(RESULTS)/5_4_eco_edit.odb ]; then \
-	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_steps.tcl RUN_LOG_NAME_STEM=5_4_eco_route \
-	      ROUTE_DB=5_4_eco_edit.odb ROUTE_SDC=5_route.sdc ROUTE_LOG=5_4_eco_route NUM_CORES=$(ROUTE_CORES); \
+	    $(call route_attempts,5_4_eco_route,5_4_eco_edit.odb,5_route.sdc); \
 	  else \
 	    cp $(RESULTS)/5_route_drt.odb $(RESULTS)/5_route.odb; \
 	  fi && \
@@ -171,8 +174,7 @@ eco-check: eco
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_5_eco_check \
 	    ECO_DB=5_4_eco_pass1.odb ECO_SPEF=5_5_eco_check ECO_CLOCK_SLEW=60 CORNERS='slow typical fast' NUM_CORES=4 && \
 	  if [ -f $(RESULTS)/5_4_eco_edit.odb ]; then \
-	    $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_steps.tcl RUN_LOG_NAME_STEM=5_5_eco_check_route \
-	      ROUTE_DB=5_4_eco_edit.odb ROUTE_SDC=5_route.sdc ROUTE_LOG=5_5_eco_check_route NUM_CORES=$(ROUTE_CORES); \
+	    $(call route_attempts,5_5_eco_check_route,5_4_eco_edit.odb,5_route.sdc); \
 	  else \
 	    cp $(RESULTS)/5_4_eco_pass1.odb $(RESULTS)/5_route.odb; \
 	  fi)

@@ -131,27 +131,27 @@ The sections Clock tree, Floorplan and Power grid of the specification were chan
      - The leaf limit counts sinks. Twelve gate pins load a leaf with 25.6 fF, as much as a leaf of 8 gates and 16 registers.
      - costs margin
      - Bound leaves by load, a gate counting as 4.6 registers.
-     - open: the worst leaf read 56.7 ps at SS in r15, and the worst clock pin 61.4 ps at SS in r21 (22 pins over 60 ps) and 65.8 ps at SS on r26's final database (12 gate pins over 60 ps on the leaf that also drives the east SRAM subtree's root, run r27)
+     - open: the worst leaf read 56.7 ps at SS in r15, and the worst clock pin 61.4 ps at SS in r21 (22 pins over 60 ps) and 65.8 ps at SS on r26's final database (12 gate pins over 60 ps on the leaf that also drives the east SRAM subtree's root, run r27), and 66.0 ps at SS on r32's (12 gate pins over 60 ps, at gate copies of the bank arbiter's write register 4)
    * - 22
      - Clock-pin slew is reported at SS and TT at the clock tree stage only, with placement parasitics, and 56.7 ps leaves 3.3 ps at SS before routing.
      - may block sign-off
      - Build to about 50 ps at SS on placement parasitics, and report every tree pin at every corner on the routed database.
-     - open: sign-off of the rebuild; TT read 43.8 ps in r15 and 44.4 ps in r21. On r23's routed database with extraction (``make clock-figures``, run r24) every tree pin reads at most 67.2 ps at SS (25 over 60), 51.3 ps at TT and 44.9 ps at FF; on r26's final database with the sign-off's parasitics (run r27) at most 65.8 ps at SS (12 over 60), 49.7 ps at TT and 42.9 ps at FF
+     - open: sign-off of the rebuild; TT read 43.8 ps in r15 and 44.4 ps in r21. On r23's routed database with extraction (``make clock-figures``, run r24) every tree pin reads at most 67.2 ps at SS (25 over 60), 51.3 ps at TT and 44.9 ps at FF; on r26's final database with the sign-off's parasitics (run r27) at most 65.8 ps at SS (12 over 60), 49.7 ps at TT and 42.9 ps at FF; on r32's final database (run r32) at most 66.0 ps at SS (12 over 60), 47.8 ps at TT and 39.5 ps at FF
    * - 23
      - The SRAM subtree's target was written as 80 ps ahead of the mean, and no SRAM arrival, slew or hold at FF is reported.
      - unclear
      - Stated that the tap is 80 ps ahead, so that the pins arrive about at the mean. SRAM pin figures to be added to the clock report.
-     - text; run r24 reports them on r23's routed database: the SRAM clock pins arrive 18 to 32 ps after the register mean at SS, not at it, with slew up to 29.1 ps; on r26's final database (run r27) 17 to 31 ps after it
+     - text; run r24 reports them on r23's routed database: the SRAM clock pins arrive 18 to 32 ps after the register mean at SS, not at it, with slew up to 29.1 ps; on r26's final database (run r27) 17 to 31 ps after it, and on r32's 1 to 52 ps after it at SS, with slew up to 29.3 ps
    * - 24
      - Room for five hold buffers on every macro input is planned in each channel, while the macros are clocked at the mean, and the channel width is not given in the section.
      - unclear
      - Derive the hold need of the macro inputs at FF from the SRAM hold time and the clock offset.
-     - text: the specification, section Floorplan, derives about four ``BUFx2`` for an input without other logic; run r24 read the worst SRAM input hold slack at FF as +2.0 ps on r23's routed database, and run r26's sign-off reads +10.0 ps at FF at ``u_tile_buf/u_color_1_3/u_ram/wd_in[102]``, at the ECO stage's margin, with a hold buffer and the write-data select on the path
+     - text: the specification, section Floorplan, derives about four ``BUFx2`` for an input without other logic; run r24 read the worst SRAM input hold slack at FF as +2.0 ps on r23's routed database, and run r26's sign-off reads +10.0 ps at FF at ``u_tile_buf/u_color_1_3/u_ram/wd_in[102]``, at the ECO stage's margin, with a hold buffer and the write-data select on the path; on r32's final database ``make clock-figures`` reads +10.1 ps at FF at ``u_tile_buf/u_color_1_3/u_ram/wd_in[122]``
    * - 25
      - The planned derate on the uncommon clock path was about 20 ps, where one third shared of 360 ps gives 24 ps, and r15's worst 37.8 ps is near r12's 40 ps.
      - costs margin
      - Planned figures corrected (330 to 425 ps, about 24 ps). A trunk clustered by unit, with a target for the common share.
-     - open: median share 0.24 in r15, 0.25 in r21 and 0.23 on r26's final database (run r27), at SS
+     - open: median share 0.24 in r15, 0.25 in r21 and 0.23 on r26's final database (run r27) and 0.24 on r32's, at SS
    * - 26
      - 9,163 hold buffers at the clock tree stage, nearly all on scan inputs of chains stitched before the tree.
      - costs area and routing
@@ -161,7 +161,7 @@ The sections Clock tree, Floorplan and Power grid of the specification were chan
      - Copying a gate of 856 registers into 36 copies spreads one enable net over 157 um, with each copy clocked about 55 ps ahead of its registers.
      - costs margin
      - Report the worst clock-gating setup slack at SS, and copy the enable register per cluster where it is short.
-     - ``make clock-figures``; runs r24 and r27 read +74.3 ps at SS on r23's routed database and r26's final database, so no copy was made
+     - ``make clock-figures``; runs r24 and r27 read +74.3 ps at SS on r23's routed database and r26's final database, and run r32 +96.2 ps on r32's, so no copy was made
    * - 28
      - The section did not say whether port delays count from the ideal clock or from the tree.
      - unclear
@@ -186,7 +186,7 @@ The sections Clock tree, Floorplan and Power grid of the specification were chan
      - The 0.054 um and 2.16 um macro gaps could take rail stubs or fillers.
      - needs a check
      - Stated that the gaps lie inside the 2 um macro halos, where no cell is placed.
-     - ``check-floorplan`` keep-outs; sign-off ``drc`` of the rebuild passes (run r26)
+     - ``check-floorplan`` keep-outs; sign-off ``drc`` of the rebuild passes (runs r26 and r32)
    * - 33
      - The power paragraph's area (0.038 mm2) and logic power (40 mW) match no run, and the drop limit is given at TT only.
      - unclear
@@ -196,12 +196,12 @@ The sections Clock tree, Floorplan and Power grid of the specification were chan
      - The bands lie over the macros, the densest load (4.4 against 1.2 uW/um2), fed from their edges only.
      - costs IR margin
      - Report the worst drop under a band.
-     - run r26: the worst drop is under band 0, at ``u_color_0_0``, 7.70 mV on ``VDD`` and 7.40 mV on ``VSS`` (1.10% and 1.06%), against 4.23 and 5.79 mV outside the bands, from the sign-off's voltage maps
+     - run r26: the worst drop is under band 0, at ``u_color_0_0``, 7.70 mV on ``VDD`` and 7.40 mV on ``VSS`` (1.10% and 1.06%), against 4.23 and 5.79 mV outside the bands, from the sign-off's voltage maps; run r32 reads the same worst drops at the same place
    * - 35
      - The router figures in the power grid paragraph named no run, and the single-cut stacks and sparse ties have no DRC or drop figure yet.
      - unclear, possible DRC
      - Runs named (r14). Drop and DRC read at the rebuild's sign-off.
-     - run r26: drop 1.10% on ``VDD`` and 1.06% on ``VSS``, DRC passes on the deck's sampled windows
+     - runs r26 and r32: drop 1.10% on ``VDD`` and 1.06% on ``VSS``, DRC passes on the deck's sampled windows
    * - 36
      - The band width was given as about 20 um, and "no band touches a die edge" reads against bands over the full height.
      - minor

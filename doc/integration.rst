@@ -95,7 +95,7 @@ pin         straps    width (um)   pitch (um)    x of the first strap's left edg
 
 Each strap runs from y = 2.151 to 173.349 um. The abstract obstructs the rest of M9 over the core, and M8 as a whole. The top's M9 over the block must therefore be straps on these pins, at the same 5.4 um pitch for each net and the same positions.
 
-The block's static drop, fed at its M9 pins, is 1.10% on ``VDD`` (7.70 mV) and 1.06% on ``VSS`` (7.40 mV) of 0.7 V at TT, with 114.6 mW (run r26 sign-off). Both worst points lie at the supply pins of ``u_color_0_0`` under band 0. Outside the bands the worst drop is 4.23 mV on ``VDD`` and 5.79 mV on ``VSS``. The block's limit is 2% per rail (the specification, section Power grid). The drop of the top's grid up to the block's pins comes on top of these figures.
+The block's static drop, fed at its M9 pins, is 1.10% on ``VDD`` (7.70 mV) and 1.06% on ``VSS`` (7.40 mV) of 0.7 V at TT, with 114.8 mW (run r32 sign-off). Both worst points lie at the supply pins of ``u_color_0_0`` under band 0. Outside the bands the worst drop was 4.23 mV on ``VDD`` and 5.79 mV on ``VSS`` in run r26, and was not read in r32. The block's limit is 2% per rail (the specification, section Power grid). The drop of the top's grid up to the block's pins comes on top of these figures.
 
 Clocks and resets
 -----------------
@@ -135,11 +135,11 @@ Full scan uses 16 chains, with ``scan_in[k]`` and ``scan_out[k]`` for chain ``k`
 ============== ========== ==================================
 chains         clock      flops
 ============== ========== ==================================
-0 to 14        ``clk``    1,165 or 1,166 each (17,488 in all)
+0 to 14        ``clk``    1,166 each (17,490 in all)
 15             ``pclk``   172
 ============== ========== ==================================
 
-Chains 0 and 7 invert between ``scan_in`` and ``scan_out``. The lengths and inversions are run r26's, as the scan shift simulation traced them in the final netlist.
+No chain inverts between ``scan_in`` and ``scan_out``. The lengths and polarities are run r32's, as the scan shift simulation traced them in the final netlist.
 
 ``scan_en`` is held by case analysis in both sign-off modes, so it has no timing arc in the models. The top sets it before the first shift edge and holds it through a capture, like a static test signal.
 

@@ -150,20 +150,20 @@ The insertion delay is set by the trunk. The farthest leaf regions lie about 130
 The clock tree stage reports these figures at SS and at TT (``flow/clock_report.tcl``, logs ``4_2_clock_slow`` and ``4_2_clock_typical``), and ``make clock-figures`` reports them at SS, TT and FF on the final database with the sign-off's parasitics:
 
 =========================================== ============== ================ ================ ================ ===========================
-figure                                      planned        run r15          run r17          run r26, final   run r12 at sign-off
+figure                                      planned        run r15          run r17          run r32, final   run r12 at sign-off
 =========================================== ============== ================ ================ ================ ===========================
-mean insertion delay, clk registers, SS     330 to 425 ps  394.9 ps         394.2 ps         389.2 ps         423 and 379 ps (worst path)
-skew over the clk registers, SS                            146.2 ps         58.7 ps          68.6 ps
+mean insertion delay, clk registers, SS     330 to 425 ps  394.9 ps         394.2 ps         382.5 ps         423 and 379 ps (worst path)
+skew over the clk registers, SS                            146.2 ps         58.7 ps          68.4 ps
 gated and free means, SS                    equal          394.2, 399.5 ps  393.3, 401.1 ps  not read         426.5 and 447.5 ps (r08)
-common share of the worst 300 paths, SS     about 1/3      median 0.24      not read         median 0.23      0 (port only)
-clock-pin slew, SS, worst                   under 60 ps    56.7 ps, none    64.6 ps, 28 pins 65.8 ps, 12 pins 71.2 ps
+common share of the worst 300 paths, SS     about 1/3      median 0.24      not read         median 0.24      0 (port only)
+clock-pin slew, SS, worst                   under 60 ps    56.7 ps, none    64.6 ps, 28 pins 66.0 ps, 12 pins 71.2 ps
                                                            over 60          over 60          over 60
-clock-pin slew, TT, worst                   under 60 ps    43.8 ps, none    47.0 ps, none    49.7 ps, none    66.1 ps
+clock-pin slew, TT, worst                   under 60 ps    43.8 ps, none    47.0 ps, none    47.8 ps, none    66.1 ps
                                                            over 60          over 60          over 60
 hold buffers of the stage                                  9,163            5,682            not applicable   5,259 (r08)
 =========================================== ============== ================ ================ ================ ===========================
 
-Run r15 is r12's netlist on the new floorplan, and run r17 the rebuild with the RTL of ``3ddb9d7``, the port-register step and the move of sinks off trunk nets. The figures of runs r15 and r17 are from placement parasitics with the clock wires at M5's values, at the clock tree stage, while r12's are from its routed sign-off, and the r12 means are those of r08's tree. The routed tree will read somewhat slower. The r26 column was read in run r27 on the final database of r26 with the sign-off's parasitics of each corner; there the insertion delay is the late arrival with the derates (the sign-off's mean of early and late is 362.9 ps), and at FF the mean is 230.1 ps and the worst clock pin 42.9 ps. In r26, 12 clock-gate pins on one leaf net of the decompressor read over 60 ps at SS (worst 65.8 ps), so the tree is still not built to 60 ps at SS, while every pin is under 60 ps at TT. In r17, 28 clock pins read over 60 ps at SS (worst 64.6 ps at a gate copy of ``u_pack``), so the tree is not yet built to 60 ps at SS; the sign-off judges 60 ps at TT, where r17 reads 47.0 ps. In r17 the worst 300 register paths of the report are clock-gating checks, whose capture pin is the gate's own clock pin ahead of its subtree, and the share read from them is 0, so the common share of data paths was not read. The common share falls short of the plan: the median path of the worst 300 shares 24% of its clock, and the derate on the rest is 24.2 ps at the median and 37.8 ps at worst, about what r12 lost on its worst path. The tree builder splits the trunk geometrically, so registers of one unit that straddle a split share little. The hold repair of the stage inserted 9,163 buffers in run r15 (5,259 in r08), and the worst endpoint of 789 of its 790 logged iterations was a scan input (SI), so the scan chains, stitched by location before the tree, are where the hold repair goes. A chain order that follows the leaves was not tried.
+Run r15 is r12's netlist on the new floorplan, and run r17 the rebuild with the RTL of ``3ddb9d7``, the port-register step and the move of sinks off trunk nets. The figures of runs r15 and r17 are from placement parasitics with the clock wires at M5's values, at the clock tree stage, while r12's are from its routed sign-off, and the r12 means are those of r08's tree. The routed tree will read somewhat slower. The r32 column was read in run r32 (``make clock-figures``) on the final database of r32 with the sign-off's parasitics of each corner. There the insertion delay is the late arrival with the derates (the sign-off's mean of early and late is 356.6 ps), and at FF the mean is 225.4 ps and the worst clock pin 39.5 ps. In r32, 12 clock-gate pins on one leaf net read over 60 ps at SS (worst 66.0 ps at a gate copy of the bank arbiter's write register 4), so the tree is still not built to 60 ps at SS, while every pin is under 60 ps at TT. In r17, 28 clock pins read over 60 ps at SS (worst 64.6 ps at a gate copy of ``u_pack``), so the tree is not yet built to 60 ps at SS; the sign-off judges 60 ps at TT, where r17 reads 47.0 ps. In r17 the worst 300 register paths of the report are clock-gating checks, whose capture pin is the gate's own clock pin ahead of its subtree, and the share read from them is 0, so the common share of data paths was not read. The common share falls short of the plan: the median path of the worst 300 shares 24% of its clock, and the derate on the rest is 24.2 ps at the median and 37.8 ps at worst, about what r12 lost on its worst path. The tree builder splits the trunk geometrically, so registers of one unit that straddle a split share little. The hold repair of the stage inserted 9,163 buffers in run r15 (5,259 in r08), and the worst endpoint of 789 of its 790 logged iterations was a scan input (SI), so the scan chains, stitched by location before the tree, are where the hold repair goes. A chain order that follows the leaves was not tried.
 
 Technology
 ----------

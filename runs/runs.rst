@@ -40,9 +40,10 @@ r28   r23's global route       router       not run   not run    not run  0     
 r29   ``3bb16ca``              global route +90.61    0          +5.50    0          none    77,372      27,457     ``r29_rtl_fixes.rst``
 r30   r29's global route       router       not run   not run    +10.01   0          not run 77,372      not read   ``r30_route_split.rst``
 r31   ``3bb16ca`` route stage  router       +92.25    0          +10.01   0          5,529   77,372      not read   ``r31_route_passes.rst``
+r32   stages of ``3bb16ca``    sign-off     +52.66    0          +10.00   0          0       77,372      15,382     ``r32_repair_eco_signoff.rst``
 ===== ======================== ============ ========= ========== ======== ========== ======= =========== ========== ==========================
 
-Cells are counted at synthesis. Hold is not judged before the clock tree. Slack after the clock tree is from placement parasitics with propagated clocks, at global route from global-route parasitics, hold at FF. r06's area is read after the tree. r07's slack is from the repair ahead of detailed routing, with global-route parasitics, and its DRC count is the router's own after its second pass. No DRC deck was run before r08. r08 and r08b are sign-off figures (setup at SS, hold at FF, the deck's DRC markers on its sampled windows, the placed cell area); r08 ran the stages of ``2f77762`` with no ECO round (``ECO_ROUNDS = 0``) and lost the router's patch wires in the ECO stage; r08b kept them. r09 ran one ECO round on r08's routed database with the stages of ``7526bf8``; r10 ran a second round on r09's routed database with the ``eco2`` stage of ``32ef1ed``. r13a synthesized the RTL of the closing review and ran the function groups of the sign-off (bench, mutants, coverage). r14 ran the router's first pass on r06's global-route database, at 4 threads, and its DRC figure is the count after a quarter of that pass with the rail ties taken out. r15 placed r12's netlist on the floorplan with macro gaps and built the clock tree of the rebuild on it; its area is read after the tree (standard cells without taps). r17 is the rebuild from synthesis, run to global route in this round; its hold figure is the repair's margin, reached at every corner that the stage loads. r19 ran ``check-copies`` on the RTL of ``3ddb9d7`` and r17's synthesized netlist. r20's slack is that of the hook ahead of the router, and its DRC figure is the router's own count after its first pass; the run was stopped in the second. r20b routed r17's netlist globally again with the new layer adjustments and ran the router's first pass only. r21a placed and built the clock tree with the stages of ``837d6bb`` and ran global route with the platform's layer adjustments. r21b is the global route of ``3835fb2`` on r21a's clock tree, and r21c two further global routes of r21b's netlist without repair, whose figures are in the record only. r22's figures are the ECO edit session's own, on estimated wires for the new nets; its router was stopped. r23 ran the grt and route stages of ``54d71e2`` on r21's clock tree; its DRC figure is in the record. r24's slack is that of the ECO stage's extraction of r23's routed database before its edits, and its DRC figure the router's count after the stage's incremental step; the router then stopped with an error. r25 ran the APB register unit bench with the status loss sweep. r26 ran both ECO passes on r23's routed database, finishing and the sign-off (verdict OPEN on the RTL comparison's random runs); its figures are the sign-off's, its DRC figure the router's count and the deck's pass. r28 routed r23's global-route database with pass 0 and then the repair steps, and its DRC figure is the router's count after the first batch of the first repair step, where it was stopped. r27 ran the sign-off's RTL comparison again, ``make clock-figures``, ``make views`` with ``make check-views`` and the top-level trial on r26's final database and sign-off run, with no layout stage. r29 rebuilt ``3bb16ca`` from synthesis to global route; its slack is the global-route database timed again with global-route parasitics, its area the design area with the macros as for r21a, and its cells the sign-off's synthesized count. r30 ran the route stage on r29's global-route database and was stopped at half of the router's second pass; its hold figure is that of the hook ahead of the router, and no router count was kept. r31 ran the route stage of ``3bb16ca`` to its end; its slack and hold are the hook's and its DRC figure the router's count after pass 1.
+Cells are counted at synthesis. Hold is not judged before the clock tree. Slack after the clock tree is from placement parasitics with propagated clocks, at global route from global-route parasitics, hold at FF. r06's area is read after the tree. r07's slack is from the repair ahead of detailed routing, with global-route parasitics, and its DRC count is the router's own after its second pass. No DRC deck was run before r08. r08 and r08b are sign-off figures (setup at SS, hold at FF, the deck's DRC markers on its sampled windows, the placed cell area); r08 ran the stages of ``2f77762`` with no ECO round (``ECO_ROUNDS = 0``) and lost the router's patch wires in the ECO stage; r08b kept them. r09 ran one ECO round on r08's routed database with the stages of ``7526bf8``; r10 ran a second round on r09's routed database with the ``eco2`` stage of ``32ef1ed``. r13a synthesized the RTL of the closing review and ran the function groups of the sign-off (bench, mutants, coverage). r14 ran the router's first pass on r06's global-route database, at 4 threads, and its DRC figure is the count after a quarter of that pass with the rail ties taken out. r15 placed r12's netlist on the floorplan with macro gaps and built the clock tree of the rebuild on it; its area is read after the tree (standard cells without taps). r17 is the rebuild from synthesis, run to global route in this round; its hold figure is the repair's margin, reached at every corner that the stage loads. r19 ran ``check-copies`` on the RTL of ``3ddb9d7`` and r17's synthesized netlist. r20's slack is that of the hook ahead of the router, and its DRC figure is the router's own count after its first pass; the run was stopped in the second. r20b routed r17's netlist globally again with the new layer adjustments and ran the router's first pass only. r21a placed and built the clock tree with the stages of ``837d6bb`` and ran global route with the platform's layer adjustments. r21b is the global route of ``3835fb2`` on r21a's clock tree, and r21c two further global routes of r21b's netlist without repair, whose figures are in the record only. r22's figures are the ECO edit session's own, on estimated wires for the new nets; its router was stopped. r23 ran the grt and route stages of ``54d71e2`` on r21's clock tree; its DRC figure is in the record. r24's slack is that of the ECO stage's extraction of r23's routed database before its edits, and its DRC figure the router's count after the stage's incremental step; the router then stopped with an error. r25 ran the APB register unit bench with the status loss sweep. r26 ran both ECO passes on r23's routed database, finishing and the sign-off (verdict OPEN on the RTL comparison's random runs); its figures are the sign-off's, its DRC figure the router's count and the deck's pass. r28 routed r23's global-route database with pass 0 and then the repair steps, and its DRC figure is the router's count after the first batch of the first repair step, where it was stopped. r27 ran the sign-off's RTL comparison again, ``make clock-figures``, ``make views`` with ``make check-views`` and the top-level trial on r26's final database and sign-off run, with no layout stage. r29 rebuilt ``3bb16ca`` from synthesis to global route; its slack is the global-route database timed again with global-route parasitics, its area the design area with the macros as for r21a, and its cells the sign-off's synthesized count. r30 ran the route stage on r29's global-route database and was stopped at half of the router's second pass; its hold figure is that of the hook ahead of the router, and no router count was kept. r31 ran the route stage of ``3bb16ca`` to its end; its slack and hold are the hook's and its DRC figure the router's count after pass 1. r32 ran ``route-repair`` on r31's stored wires, both ECO passes, finishing and ``make signoff`` (verdict OPEN on the throughput goals and the RTL comparison's register pairing); its figures are the sign-off's, its DRC figure the router's count and the deck's pass.
 
 Stage times
 -----------
@@ -109,4 +110,9 @@ r31   route: hook, access, write    581 s      14       4.4 GB    the stage less
 r31   router pass 0                 5,371 s    14       32.3 GB   39,491 violations; alone
 r31   router pass 1                 8,744 s    14       36.1 GB   5,529 violations; alone
 r31   route stage in all            14,696 s   14       36.1 GB   with the stored database
+r32   route-repair in all           2,849 s    14       32.7 GB   r31's stored wires; incremental step 1,055 s, 4,414 violations; 0 after 5 repair steps
+r32   RTL comparison                1,098 s    --       --        signoff run --only rtl on r31's stored wires; beside route-repair
+r32   ECO first pass in all         2,920 s    14       32.7 GB   648 hold buffers; router 40 min, 909 violations after its incremental step, 0 at the end
+r32   ECO second pass in all        2,111 s    14       32.4 GB   28 hold buffers; 98 violations after the incremental step, 0 at the end
+r32   finishing                     617 s      14       --        beside nothing
 ===== ============================= ========== ======== ========= =============================================

@@ -173,17 +173,17 @@ Things the top must know about them:
 - A Liberty arc carries one clock to output. SS and TT carry the late path and FF the early one. At the five ready outputs that are masked by the synchronized reset (``bp_req_ready``, ``tl_cmd_ready``, ``m_axi_rready``, ``m_axi_bready``, ``apb_pready``) the early path was up to 194.5 ps shorter than the late one at SS (``tl_cmd_ready``, run r16), against at most 23.5 ps at every other output. Hold through the SS or TT model and setup through the FF model therefore read optimistic there. The block's own sign-off meets the budgets on both sides at every corner.
 - ``scan_en`` and the unread inputs ``m_axi_bresp[0]`` and ``m_axi_rresp[0]`` have no timing arc.
 
-``make check-views`` times each model in a wrapper with the block's port budgets and compares every port's setup and hold slack with the sign-off's own slack of that port at the same corner. The budgets' reference register is replaced there by its early and late arrival, which the views stage measures with the SDC's driving cells and derates, as the sign-off times it. The check allows a model up to 20 ps more slack than the sign-off and up to 100 ps less. Outputs are judged on setup in SS and TT and on hold in FF. Run r27 gave on r26's views, as the model's slack less the sign-off's in ps:
+``make check-views`` times each model in a wrapper with the block's port budgets and compares every port's setup and hold slack with the sign-off's own slack of that port at the same corner. The budgets' reference register is replaced there by its early and late arrival, which the views stage measures with the SDC's driving cells and derates, as the sign-off times it. The check allows a model up to 20 ps more slack than the sign-off and up to 100 ps less. Outputs are judged on setup in SS and TT and on hold in FF. Run r32 gave on its own views, as the model's slack less the sign-off's in ps:
 
 ======== ================= ================= ============================== ==============================
 corner   setup at inputs   hold at inputs    clock to output, setup         clock to output, hold
 ======== ================= ================= ============================== ==============================
-SS       -96.7 to +5.5     -0.2 to +13.6     -57.9 to -21.7                 -37.1 to +77.9 (not judged)
-TT       -77.6 to +3.7     -2.3 to +7.6      -44.6 to -16.0                 -24.3 to +67.0 (not judged)
-FF       -66.2 to +2.7     -2.9 to +4.7      -26.3 to +63.1 (not judged)    -30.4 to -3.2
+SS       -19.8 to +4.4     -14.2 to +18.8    -51.3 to -21.4                 -33.2 to +158.2 (not judged)
+TT       -83.3 to +3.2     -8.3 to +11.8     -43.4 to -15.7                 -25.1 to +123.0 (not judged)
+FF       -26.8 to +2.1     -9.0 to +8.2      -24.9 to +108.4 (not judged)   -29.8 to -3.3
 ======== ================= ================= ============================== ==============================
 
-Every judged item passes. The largest optimism is 13.6 ps, for hold at ``m_axi_rdata[169]`` at SS, and comes from the model taking an ideal slope at the port and the port's wire without its driver. The largest pessimism is 96.7 ps, for setup at ``apb_paddr[5]`` at SS. The unjudged sides are the ready outputs named above. Until run r27 the wrapper took the mean arrival times the derates for the reference register, which gave every ``clk`` port 8.8 ps at SS that the sign-off does not give, and the SS input hold of r26's views then read 22.4 ps optimistic.
+Every judged item passes. The largest optimism is 18.8 ps, for hold at ``m_axi_rdata[225]`` at SS, and comes from the model taking an ideal slope at the port and the port's wire without its driver. The largest pessimism is 83.3 ps, for setup at ``bp_req_valid`` at TT. The unjudged sides are the ready outputs named above. Until run r27 the wrapper took the mean arrival times the derates for the reference register, which gave every ``clk`` port 8.8 ps at SS that the sign-off does not give, and the SS input hold of r26's views then read 22.4 ps optimistic.
 
 Constraints of the modes
 ------------------------

@@ -113,3 +113,20 @@ FF     225.4 ps           48.3 ps       39.5 ps                        0
 ====== ================== ============= ============================== ================
 
 The twelve pins over 60 ps at SS are clock-gate copies of the bank arbiter's write register 4 on one leaf net. The sign-off judges 60 ps at TT, where every pin passes, so this stays an open item of the clock tree stage.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make signoff`` then wrote the views in five sessions and read them back (``make check-views``, VIEWS PASS). Every judged item is within the check's tolerance; the model's slack less the sign-off's runs from -83.3 ps (setup at ``bp_req_valid``, TT) to +18.8 ps (hold at ``m_axi_rdata[225]``, SS). The top-level trial was not run on these views.
+
+CI rehearsal
+~~~~~~~~~~~~
+
+``.ci/run`` on a clean clone of ``4c031d3`` with an empty HOME passed in 22 min 54 s, beside the views' sessions and ``make clock-figures``.
+
+Not run
+-------
+
+- The top-level trial on r32's views.
+- A ``make signoff`` from an empty build folder: r32 reused the stamps of r29 and r31 for the stages up to the route.
+- The drop outside the bands, which r26 read from the sign-off's voltage maps, was not read again.

@@ -115,4 +115,6 @@ r32   RTL comparison                1,098 s    --       --        signoff run --
 r32   ECO first pass in all         2,920 s    14       32.7 GB   648 hold buffers; router 40 min, 909 violations after its incremental step, 0 at the end
 r32   ECO second pass in all        2,111 s    14       32.4 GB   28 hold buffers; 98 violations after the incremental step, 0 at the end
 r32   finishing                     617 s      14       --        beside nothing
+r32   sign-off command              2,704 s    --       --        from the GDS to the report
+r32   views (5 sessions)            2,040 s    4        --        from the files' times; after the project's checks; beside the CI rehearsal and make clock-figures
 ===== ============================= ========== ======== ========= =============================================

@@ -8,7 +8,7 @@ The picture is the final database of run r32, drawn by `make picture`: the ten m
 
 ## Status
 
-The block is **not signed off**. Run r32 (`runs/r32_repair_eco_signoff.rst`) routed this version (RTL and layout stages of `3bb16ca`, flow of `6c36094`), ran both ECO passes and finishing, and ran `make signoff`. The sign-off command's verdict is SIGNOFF OPEN: 26 checks pass, and what fails stands in `signoff/pending`. These are the two 2:1 throughput goals, which the design misses, and the RTL comparison of the final netlist, whose register pairing is a fault of the command (`tool:` rows). The project's own checks all pass. Timing, routing, DRC, LVS, IR drop, the clock checks, gate-level simulation and equivalence with the synthesized netlist all pass on the final database.
+The block is **not signed off**. Run r32 (`runs/r32_repair_eco_signoff.rst`) routed this version (RTL and layout stages of `3bb16ca`, flow of `6c36094`), ran both ECO passes and finishing, and ran `make signoff`. The sign-off command's verdict is SIGNOFF OPEN: 26 checks pass, and what fails stands in `signoff/pending`. These are the two 2:1 throughput goals, which the design misses, and the RTL comparison of the final netlist, whose register pairing is a fault of the command (`tool:` rows). The project's own checks all pass, and the hand-off views are written and read back. Timing, routing, DRC, LVS, IR drop, the clock checks, gate-level simulation and equivalence with the synthesized netlist all pass on the final database.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,7 +37,7 @@ The block is **not signed off**. Run r32 (`runs/r32_repair_eco_signoff.rst`) rou
 | LVS | clean | clean (the kit has no LVS deck: metal and vias traced to every pin) | r32 sign-off |
 | antennas | clean | not judged (the kit has no antenna rules); `check_antennas` found none after the repair steps | r32 |
 | electrical | SDC and Liberty limits | met at every corner (13 of 13 items) | r32 sign-off |
-| hand-off views | usable at the top | LEF with the four M7 bands free, models at SS, TT and FF within -96.7 to +13.6 ps of the sign-off's port slacks (`make check-views` passes); the top-level trial routed 1,372 wires on M7 through the bands with no violation and met every port budget through the models | r27 on r26's views |
+| hand-off views | usable at the top | LEF with the four M7 bands free, models at SS, TT and FF within -83.3 to +18.8 ps of the sign-off's port slacks on every judged item (`make check-views` passes); the top-level trial, not run on these views, routed 1,372 wires on M7 through the bands with no violation and met every port budget through r26's models (r27) | r32 `make signoff` |
 
 Figures marked *estimate* rest on the SRAM macros' typical-only Liberty view, which stands in for every corner.
 

@@ -75,4 +75,4 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 - Two global routes of one database differed by up to 461 ps at single endpoints in r13, for a cause not found.
 - The select registers are copied once per bank, not once per beat group, because each bank's multiplexer feeds two groups and a multiplexer per group cost 1,881 cells in a trial synthesis (Basilisk-PRS microarchitecture note, section Select copies). No placement region keeps a rotator's cells together.
 - The 2:1 throughput goal is missed for tiles whose long records come together in walk order (394 cycles to spill, 398 to refill, against 300; runs r29 and r32). Both goals stand in `signoff/pending` with their cause; the fixed walk order cannot serve them (Basilisk-PRS specification, Throughput).
-- CI takes 27 to 29 minutes from an empty build folder on this machine (28 min 45 s on `3bb16ca`, beside global route, and 28 min 17 s on `602f66d`, beside a router test of run r30), over its 20-minute aim; placement is the longest step, and it was not made faster.
+- CI takes 23 to 29 minutes from an empty build folder on this machine (22 min 54 s on `4c031d3`, beside the hand-off views of run r32; 28 min 45 s on `3bb16ca`, beside global route), over its 20-minute aim; placement is the longest step, and it was not made faster.

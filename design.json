@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=classes",
-      "+test=blend",
+      "+test=blend +verilator+rand+reset+1",
       "+test=axi",
       "+test=ordering",
       "+test=apb",

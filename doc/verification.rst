@@ -55,6 +55,8 @@ Runs
 
 All runs together take about 6.3 s on Verilator (measured by the sign-off's bench check).
 
+The runs start the RTL from zeros, except ``test=blend``, which starts from all ones (``+verilator+rand+reset+1``). Every register, memory and variable without an initial value then holds 1 until reset or logic sets it, so a bit that no logic drives shows at the ports. The gate runs add their own starts after a run's plusargs, and Verilator takes the last one, so they still run the blend run from three random starts and from all ones.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 62 20
@@ -68,7 +70,7 @@ All runs together take about 6.3 s on Verilator (measured by the sign-off's benc
    * - ``test=classes``
      - Each case refilled from its slot and read back, then spilled and checked beat by beat. The same cases written through the blend port, the 66-beat record of a cleared buffer, and tiles of one class each.
      - memory format, every class and boundary
-   * - ``test=blend``
+   * - ``test=blend``, from all ones
      - A request held off a free buffer, exact latency at ``c = 1``, all 625 patterns of positions over the four lanes, a write parked behind a read with a request right behind it, one pixel twice in a request, dirty lines evicted by back-to-back misses, misses in two quads, a miss in a request that uses the three oldest lines, random conflicts, a quad-ordered stream with writes eight requests behind (one request a cycle), a hand-over right after reads of one position with a write parked, masks across a spill and refill of one buffer, and a request held while its buffer is away.
      - blend port, findings 8, 9, 10, 11 and 14
    * - ``test=axi``
@@ -134,6 +136,8 @@ branches   563 of 564, 99.8 %    90 %
 The point left, the first arm of ``walk_pace_next`` in ``prs_seq``, is not reachable from the ports. At four lanes ``CYCLES - 1`` is 0, the arm folds into the constant of the other arm, and no point is recorded for it.
 
 The mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic, with one more proved equivalent (run r13a, as in r12). The draw now includes two mutants in the select copies of the packer, ``g_beat[5].first`` inverted and the enable of ``g_row[0].offset`` stuck at 1, which the reset run catches. The status hold condition stuck at 1 for ``status_hold_op``, which survived before, is caught by the apb run's polled ``ERR_TILE`` reads, because the register then shows the tile of one error with the op of the next.
+
+The blend run's start from all ones catches a fault that the runs from zeros do not show. With ``next_old`` of ``prs_bank_arb`` written one index high, bit 0 of the plan is never driven. The mutated RTL passes all twelve runs from zeros and fails the blend run from all ones with 14 errors, the first a read of pixel 96 (bench check on the mutated RTL of ``365ca70``). From zeros the fault moves each old write's strobe one slot later, and by our reading of the RTL no output changes, because a busy position writes its parked write from the register anyway and the strobe only clears a valid bit that the same or the next slot sets again. No proof of that was run.
 
 The gate runs repeat every run on the synthesized netlist from three random starts and from all ones, and all 48 pass in run r12. They have not been repeated on the netlist of run r13a. The bench is written for them: its checks start only at the third edge of both resets, every bench variable that a check reads has an initial value, buffer content is compared only after a ``CLEAR``, a ``REFILL`` or blend writes have defined it, and no signal inside ``dut`` is referenced.
 

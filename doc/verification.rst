@@ -135,7 +135,7 @@ branches   563 of 564, 99.8 %    90 %
 
 The point left, the first arm of ``walk_pace_next`` in ``prs_seq``, is not reachable from the ports. At four lanes ``CYCLES - 1`` is 0, the arm folds into the constant of the other arm, and no point is recorded for it.
 
-The mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic, with one more proved equivalent (run r13a, as in r12). The draw now includes two mutants in the select copies of the packer, ``g_beat[5].first`` inverted and the enable of ``g_row[0].offset`` stuck at 1, which the reset run catches. The status hold condition stuck at 1 for ``status_hold_op``, which survived before, is caught by the apb run's polled ``ERR_TILE`` reads, because the register then shows the tile of one error with the op of the next.
+The mutant check catches 30 of 30 drawn mutants and 20 of 20 in control logic, with one more proved equivalent (run r13a, as in r12, and in the CI rehearsal of ``fdaeeb1``, whose blend run starts from all ones). The draw now includes two mutants in the select copies of the packer, ``g_beat[5].first`` inverted and the enable of ``g_row[0].offset`` stuck at 1, which the reset run catches. The status hold condition stuck at 1 for ``status_hold_op``, which survived before, is caught by the apb run's polled ``ERR_TILE`` reads, because the register then shows the tile of one error with the op of the next.
 
 The blend run's start from all ones catches a fault that the runs from zeros do not show. With ``next_old`` of ``prs_bank_arb`` written one index high, bit 0 of the plan is never driven. The mutated RTL passes all twelve runs from zeros and fails the blend run from all ones with 14 errors, the first a read of pixel 96 (bench check on the mutated RTL of ``365ca70``). From zeros the fault moves each old write's strobe one slot later, and by our reading of the RTL no output changes, because a busy position writes its parked write from the register anyway and the strobe only clears a valid bit that the same or the next slot sets again. No proof of that was run.
 

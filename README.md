@@ -53,7 +53,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/basilisk_prs.toml --only lock,design,bench,mutants,coverage` beside the flow through placement with its constraint, macro and supply checks, then `signoff run --early` on the placed database and the floorplan and scan check with its self-test. `.ci/run` links `build/` to an empty folder of its own under `/var/cache/basilisk/ci`, so CI builds every stage from nothing. On a clean clone of `e02a76e` with an empty HOME it took 21 min 48 s: synthesis 202 s, floorplan 161 s and placement 707 s, while the function groups ran beside them (design 7 s, bench 50 s, coverage 57 s, mutants 209 s), then the early sign-off and the floorplan check with its self-test. An earlier run on `1ba6a9b`, beside the rebuild's global route, took 26 min 48 s, and one on `b956e1f`, beside the views' sessions of run r27, 35 min 48 s. CI stays over its 20-minute aim, because the flow to placement alone takes about 18 minutes, most of it in timing-driven global placement (8 of placement's 12 to 13 minutes at the flow's 4 threads).
+It runs `signoff run signoff/basilisk_prs.toml --only lock,design,bench,mutants,coverage` beside the flow through placement with its constraint, macro and supply checks, then `signoff run --early` on the placed database and the floorplan and scan check with its self-test. `.ci/run` links `build/` to an empty folder of its own under `/var/cache/basilisk/ci`, so CI builds every stage from nothing. On a clean clone of `fdaeeb1` with an empty HOME, with nothing else running on the machine, it took 12 min 26 s: synthesis 100 s, floorplan 82 s and placement 429 s, while the function groups ran beside them (design 4 s, bench 27 s, coverage 31 s, mutants 102 s), then the early sign-off and the floorplan check with its self-test. Beside the flow's later stages it takes longer: 22 min 54 s on `4c031d3` beside the hand-off views of run r32, and 28 min 45 s on `3bb16ca` beside global route. Placement is the longest step, most of it in timing-driven global placement at the flow's 4 threads.
 
 Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`, `cts` (clock tree, with its figures at SS and TT in the logs `4_2_clock_slow` and `4_2_clock_typical`), `grt` (global routing), `route` (the router's two full passes, stored unrepaired), `route-repair` (the router's repair steps on the stored wires, in a session of their own, and fill), `eco` (one stage on the routed database: extraction, the edit session at SS, TT and FF, and the router's steps), `eco-check` (the ECO stage's second pass on its own routed result), `final`, `views` (hand-off views), `signoff` (every stage to GDS, the sign-off command and the project's own checks), `model` (Murphi models), `vectors` (bench vectors from the reference model), `check-cells`, `check-cells-netlist` (the approved-list check on any netlist), `unit-apb-regs` (the APB register unit bench), `checks`, `check-copies` (the select copies proved equal to their originals, and counted in the synthesized netlist), `check-views`, `top-trial` (a top holding the abstract, outside CI and sign-off; see the integration note) and `clock-figures` (the clock tree's figures at SS, TT and FF on the final database with the sign-off's parasitics, after `make signoff`). `build/` is a link to a folder under `/var/cache`, made by hand; each stage reruns only when its inputs' content changes.
 
@@ -75,4 +75,4 @@ Other targets: `make tech` (approved technology), `synth`, `floorplan`, `place`,
 - Two global routes of one database differed by up to 461 ps at single endpoints in r13, for a cause not found.
 - The select registers are copied once per bank, not once per beat group, because each bank's multiplexer feeds two groups and a multiplexer per group cost 1,881 cells in a trial synthesis (Basilisk-PRS microarchitecture note, section Select copies). No placement region keeps a rotator's cells together.
 - The 2:1 throughput goal is missed for tiles whose long records come together in walk order (394 cycles to spill, 398 to refill, against 300; runs r29 and r32). Both goals stand in `signoff/pending` with their cause; the fixed walk order cannot serve them (Basilisk-PRS specification, Throughput).
-- CI takes 23 to 29 minutes from an empty build folder on this machine (22 min 54 s on `4c031d3`, beside the hand-off views of run r32; 28 min 45 s on `3bb16ca`, beside global route), over its 20-minute aim; placement is the longest step, and it was not made faster.
+- CI meets its 20-minute aim only on an otherwise idle machine (12 min 26 s on `fdaeeb1`). Beside the flow's later stages it took 22 min 54 s on `4c031d3` and 28 min 45 s on `3bb16ca`. Placement is the longest step, and it was not made faster.
